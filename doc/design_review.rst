@@ -1,0 +1,150 @@
+Design review
+=============
+
+The block plan was reviewed before any design work. Each finding below is a
+fault shown by a concrete case worked through the plan, and each was fixed in
+the plan before the RTL was written. Rows O1 to B3 come from the first review,
+and rows S1 to S3 from a second reading of the plan. A later change to the
+architecture is reviewed in the same way and adds its rows here.
+
+Severity is high when the fault gives wrong decisions, loses or corrupts data
+or makes the layout impossible, medium when it breaks a stated bound or a
+stated outcome, and low when it breaks a rule in a corner case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - O1. Stride tags outlive the two-entry buffer
+     - With strides captured at cycles 0, 32 and 64, the third lands in the
+       first one's buffer entry at about cycle 66. The first still needs its
+       stride index for weight row 13 at cycle 68 and its TLAST for
+       ``dec_final`` at cycle 78.
+     - medium
+     - Each stride carries a tag (stride index, final, restart) through each
+       stage to the output register.
+     - ``workload``, with back-to-back windows and every word and
+       ``dec_final`` checked against the model
+   * - O2. The final stride uses the SRAMs and file long after TLAST
+     - A ring write to weight row {5, 13} 30 cycles after the final beat was
+       taken as between windows, went unflagged and changed tone 7's score.
+     - medium
+     - The block is busy from a window's first beat until its word with
+       ``dec_final``. A write in that interval sets ``busy_write``, and the host
+       loads only after ``dec_final``.
+     - ``busy_write``
+   * - O3. The edge-tone interlock wraps
+     - Tone 0's operand 2t - 2 in 4 bits is entry 14, which is written last.
+       Scoring waited for it and the last word left at about cycle 91, beyond
+       the bound of 88.
+     - medium
+     - Scoring of tone t waits for entry min(2t + 3, 15), and operand addresses
+       are clamped to 0 to 15.
+     - ``workload``, latency figure at L = 8, and the interlock assertion
+   * - O4, L5. The lane split breaks the tie rule
+     - With the lanes on hypotheses 0 to 3 and 4 to 7, a tie between 3 and 4
+       (or 2 and 4) saw 4 first and kept it.
+     - low
+     - Lane A scores the even and lane B the odd hypotheses, and the decide
+       unit compares indices on equal scores.
+     - ``ties``, with ties between the two lanes' hypotheses and opposite
+       decision bits
+   * - O5. The SRAMs have no write mask
+     - Writing one 96-bit weight record overwrote the other record's bits in
+       the same 128-bit macro row.
+     - low
+     - Every loader write carries a whole macro row, which the WRITE_ROW frame
+       defines.
+     - ``workload``, which loads all six macros through the ring
+   * - L1. A dropped TLAST beat merges two windows
+     - Stride 15 with TLAST arrived 31 cycles after stride 14 and was dropped
+       by a spacing rule. The next window added onto the old sums and no
+       ``dec_final`` was sent.
+     - high
+     - A beat is dropped only when both stride-buffer entries are full. A
+       dropped TLAST marks the youngest buffered stride final.
+     - ``overrun``, with a dropped TLAST beat, the flag, ``dec_final`` and the
+       restart checked
+   * - L2. One slice's ring reset corrupts frames for other slices
+     - A slice in reset replaced two words of a ten-word frame with its reset
+       value, and a slice downstream wrote a row with 32 zero bits.
+     - high
+     - Bit 15 of every ring word is a frame bit, the ring register resets to
+       idle, and every frame ends with a check word that the target verifies
+       before it starts a request.
+     - ``ring_faults``, with a cut frame and a bad check word, both discarded
+       and flagged and the SRAM contents checked through the next window's
+       decisions, and ``reset_ring``
+   * - L3. A core reset alone leaves the ring agent accepting requests
+     - A weight write that arrived during a 2 us core reset was executed after
+       it, and a file read in flight returned a cleared word as valid.
+     - high
+     - The core reset is synchronized into the ring domain. While it is
+       asserted the agent refuses frames for its slice, flags them and abandons
+       a pending request.
+     - ``reset_core``, with ring frames and a read in flight, and an access in
+       the first cycle after the reset
+   * - L4. A ring file write is lost inside the read-modify-write
+     - W1 issued between a row's R6 read and its W0 write was overwritten by
+       the write-back.
+     - low
+     - W1 is issued only while the write-back is idle.
+     - ``file_port``, with an assertion that W1 never falls inside a
+       read-modify-write
+   * - B1. Turned weight SRAMs do not fit across the north arm
+     - An 84-um macro plus two 2-um halos needs 88 um. The arm was 86 um at the
+       planned size and 81 to 85 um when sized from the scan netlist.
+     - high
+     - The weight macros stand upright along the arm in mirrored pairs facing
+       shared channels, with the 256x64 pair stacked. No 84-um side runs
+       across an arm, and each arm is at least 80 um thick.
+     - Floorplan run with legal macros, and the floorplan check
+   * - B2. Only one matrix bank can face the lanes
+     - Stacked banks put the lower bank's 267 pins against the upper bank's
+       back, with no room for its 96 read registers and about 690 hold
+       buffers.
+     - medium
+     - The banks are mirrored around one reserved channel of about 8 um.
+     - Floorplan run and its picture, and the hold buffer count at the banks
+       after routing
+   * - B3. The stage budget is about 90 ps too generous
+     - The plan allowed 840 ps per stage. At SS a scan flip-flop takes 105 to
+       125 ps clock to output and 40 ps setup, and the unshared clock path is
+       derated, which leaves about 750 ps.
+     - low
+     - Each stage is budgeted 750 ps.
+     - Placed timing at SS on the trial netlist, within 5% of the period
+   * - S1. A matrix bank turned by 90 degrees cannot be made
+     - The plan laid both matrix banks on their side along the east arm.
+       ASAP7 fins and gates run in one direction, so a macro turned by
+       90 degrees cannot be manufactured.
+     - high
+     - All six macros stand upright (R0, MX, MY or R180). The east arm is
+       derived from the upright bank's 84 um plus its halo, the capture strip
+       and the row margins, 94.23 um in whole rows, and the notch shrinks to
+       keep the area.
+     - Floorplan run with legal macros, and the floorplan check on macro
+       orientation and arm thickness
+   * - S2. An asynchronous reset can corrupt a retained SRAM row
+     - A reset asserted asynchronously into synchronous logic can reach the
+       address and write-enable flip-flops of an SRAM on either side of one
+       clock edge. A write in that cycle then goes to a wrong row.
+     - high
+     - Two plain flip-flops follow each reset synchronizer, so assertion also
+       follows a clock edge and the whole reset tree is timed.
+     - ``reset_core``, with a reset during loading and the SRAM contents
+       checked through the next window's decisions, and the reset tree timed
+       with the rest of the design
+   * - S3. A window broken by a core reset gives wrong decisions
+     - After a core reset in mid-window, the remaining strides of that window
+       started new sums and gave valid but wrong decisions.
+     - high
+     - A window is accepted only from a beat with stride index 0. Beats before
+       it are discarded and counted, and ``window_discard`` is set.
+     - ``reset_core``, with a reset in mid-window and the discarded beats
+       counted

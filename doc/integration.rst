@@ -1,0 +1,227 @@
+Integration notes
+=================
+
+The readout discriminator serves one feedline of eight tones. You place it 12
+times, once per feedline, from the same views and without change. Each copy is
+a slice, and its feedline's demodulator sits in the slice's notch. The slices
+are numbered 0 to 11 in ring order. Nothing in a slice depends on its number,
+because a ring frame finds its slice by hop count.
+
+Outline and notch
+-----------------
+
+The block is an L-shaped outline whose bounding box has a notch at its
+north-east corner of about 30% of the box. The demodulator fills the notch and
+abuts the block along the notch's two inner faces. The sizes are fixed at RTL
+freeze and are given in the abstract. The first estimate and its derivation are
+in the block plan, section Floorplan.
+
+Place all slices in orientation R0. The pin order below assumes that the
+slices stand side by side in ring order, with slice k + 1 east of slice k. A
+mirrored slice would reverse its pin order and move its notch. Like any macro
+in ASAP7, the block must not be turned by 90 degrees. Leave a routing channel
+along the west edge of each slice for its decision outputs, because the
+neighbour to the west would otherwise cover those pins.
+
+The abstract describes the bounding box, but its obstructions cover only the L,
+so the notch is free for the demodulator. Over the L the block uses all layers
+from M1 to M9, signals on M1 to M7 and its power mesh on M8 and M9. Route no
+chip wires across it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Edge
+     - Pins in order
+     - Layer
+   * - South edge, west end, from west to east
+     - ``ring_in[0]`` to ``ring_in[15]``, then ``scan_in[0]`` to ``scan_in[7]``
+     - M5
+   * - South edge, middle, from west to east
+     - ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``, ``scan_en``,
+       ``scan_mode``
+     - M5
+   * - South edge, east part just west of the matrix banks, from west to east
+     - ``ring_out[0]`` to ``ring_out[15]``, then ``scan_out[0]`` to
+       ``scan_out[7]``
+     - M5
+   * - West edge, below the inner corner's height, from south to north
+     - ``dec_valid``, ``dec_final``, ``dec_data[0]`` to ``dec_data[71]``
+     - M4
+   * - Notch's south face, eastward from the inner corner
+     - ``s_axis_tdata[0]`` to ``s_axis_tdata[127]``
+     - M5
+   * - Notch's west face, northward from the inner corner
+     - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser[0]`` to
+       ``s_axis_tuser[3]``, ``s_axis_tdata[128]`` to ``s_axis_tdata[255]``
+     - M4
+   * - Over the L
+     - ``VDD`` and ``VSS`` straps
+     - M9
+
+The outputs of one slice carry the same order as the inputs of the next. The
+ring and scan wires between neighbours therefore run in parallel along the
+south side without crossing. The stream pins are packed next to the inner
+corner, and the demodulator's outputs must line up with them. The abstract
+gives the position of each pin.
+
+Port budgets
+------------
+
+Each budget is the part of the cycle that the block leaves to the chip, counted
+from the mean arrival of the block's clock at its port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 36
+
+   * - Ports
+     - Mode
+     - Budget
+     - Driver and load
+   * - ``s_axis_*``
+     - ``func``
+     - input, 0 to 350 ps
+     - driven by ``BUFx2_ASAP7_75t_R``
+   * - ``dec_*``
+     - ``func``
+     - output, 0 to 500 ps
+     - 10 fF
+   * - ``ring_in``, ``ring_out``
+     - ``func``, ``shift``
+     - 4.5 ns
+     - ``BUFx2_ASAP7_75t_R``, 4 fF
+   * - Every port
+     - ``shift``
+     - 4.5 ns
+     - ``BUFx2_ASAP7_75t_R``, 4 fF
+
+The arcs of the block's Liberty include the insertion delay from ``clk`` and
+``ring_clk`` to the port registers. Balance your clock trees so that the clock
+reaches the block's port registers at the same time as the registers on the
+other side of each port, which are the demodulator's launch registers and the
+decoder's capture registers. The decoder is across the die, and the 500 ps after
+``dec_*`` cover your whole path to it.
+
+Register ring
+-------------
+
+Connect the ring as one chain through all slices:
+
+- The host drives ``ring_in`` of slice 0.
+- ``ring_out`` of slice k drives ``ring_in`` of slice k + 1, bit for bit.
+- ``ring_out`` of slice 11 returns to the host.
+
+All frames return to the host, which can compare what comes back with what it
+sent. A frame sent with hop count k is executed by slice k. The frame
+format, the check word and the status bits are specified in the Readout
+discriminator interface, section Register ring.
+
+Each slice adds one ``ring_clk`` cycle. A frame's first word returns 12 cycles
+after it leaves the host. The path from slice k's ring register through
+``ring_out``, the wire and ``ring_in`` to slice k + 1's ring register must fit
+one ``ring_clk`` period. Time it at chip level with both slices' Liberty arcs
+and the ``ring_clk`` skew between them, for setup and for hold.
+
+Scan chains
+-----------
+
+Each slice has eight scan chains. Chains 0 to 6 shift on ``clk`` and chain 7 on
+``ring_clk``. You can join the slices by connecting ``scan_out[i]`` of slice k
+to ``scan_in[i]`` of slice k + 1, which gives eight chains through all 12
+slices, or you can route each slice's chains to your test controller. Keep
+chain 7 among the chains on ``ring_clk``.
+
+In ``shift``, hold ``scan_en`` and ``scan_mode`` at 1 and both resets high, and
+run both clocks at 100 MHz. Each ``scan_out`` is ANDed with ``scan_en``. It is
+0 in ``func``, and a joined chain passes nothing between slices in normal
+operation. With ``scan_mode`` at 1 the reset ports act directly on the logic.
+Shifting leaves the SRAMs untouched.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz in ``func``, and both at
+100 MHz in ``shift``. The two clocks are asynchronous, and the block needs no
+phase relation between them. The ring is a synchronous chain. Distribute one
+``ring_clk`` to all 12 slices with a skew that the neighbour paths tolerate.
+Each clock enters at its pin near the middle of the south edge.
+
+``rst_n`` and ``ring_rst_n`` are active low. You may assert them at any time,
+independently of each other and in any slice, because each slice synchronizes
+them itself. Hold each low for at least 80 ns with both clocks running. A core
+reset refuses ring requests to its slice, and a ring reset cuts the frames that
+pass its slice. The Readout discriminator interface, section Resets, gives
+each outcome.
+
+Power
+-----
+
+The block's ``VDD`` and ``VSS`` pins are the straps of its M9 mesh across the
+L. Feed them from above, with a bump or strap pitch that keeps your grid's drop
+to the pins within your share of the limit.
+
+The IR-drop limit is shared between the levels, because their drops add. The
+block keeps its static drop, from its M9 pins to its cells, within 3% of the
+supply on each rail. The drop of the chip's grid up to those pins comes on top.
+Allot the block its share of the chip's limit and hold your grid to the rest.
+The block's measured drop and power, including 21 mW for its six SRAM macros,
+are in its run records.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - The full layout, merged with the standard cells and the SRAM macros
+   * - LEF abstract
+     - Bounding box, pins, M9 supply pins, and obstructions over the L only,
+       leaving the notch free
+   * - Liberty
+     - One file for each timing corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - Netlist
+     - The final netlist after scan insertion and layout
+   * - SPEF
+     - One file for each corner, maximum RC with SS and minimum RC with FF
+   * - SDC
+     - One constraint set for each mode, ``func`` and ``shift``
+
+The SRAM macros have typical-only timing views, which the block derates by 10%.
+Liberty arcs that pass an SRAM therefore rest on an estimate.
+
+Loading the SRAMs
+-----------------
+
+The host loads the SRAMs through the ring, and only between windows. Follow
+these steps for each slice:
+
+1. Wait until the decoder has received the word with ``dec_final`` that ends the
+   current window, and keep the next window from starting until you have
+   finished. A READ_REG of STATUS shows ``busy`` = 0 and ``pending_final`` = 0
+   at that point.
+2. Send one WRITE_ROW frame for each macro row, with hop count k for slice k.
+   Each frame carries a whole row. A full stride needs 88 rows (16 in each matrix
+   bank and 14 in each weight macro).
+3. Send the next request to the same slice only after a FETCH shows
+   ``pending`` = 0. Requests to different slices may follow each other without
+   waiting.
+4. Check each FETCH reply. ``refused``, ``frame_error``, ``core_reset`` or
+   ``abandoned`` mean that a request may not have taken effect. Send it
+   again. A reply with ``return_valid`` = 1, ``pending`` = 0 and none of these
+   bits confirms the request.
+5. When you have finished, read STATUS. If ``busy_write`` is 1, a write fell
+   inside a window and that window's decisions may mix old and new contents.
+   Clear the bit by writing 1 to it, and repeat the load before the next window.
+
+A core reset keeps the SRAM contents, and you need not reload after it. After a
+ring reset, write again the rows that were being loaded, because the ring has no
+read of an SRAM row.

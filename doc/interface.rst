@@ -1,0 +1,789 @@
+Readout discriminator interface
+===============================
+
+The block has two clock domains. The core domain, on ``clk``, takes the integral
+stream, keeps the running sums and sends one decision word per stride. The ring
+domain, on ``ring_clk``, carries the loads of the SRAMs, the accesses to the
+accumulator file and registers, and the status that the host reads back. This
+page gives what you see at every port and register, the exact arithmetic, and the
+outcome wherever two requests meet on one address or resource.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 8 13 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - Core clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - Ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low, asserted asynchronously
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - A beat is present. The stream has no TREADY.
+   * - ``s_axis_tdata``
+     - in
+     - 256
+     - ``clk``
+     - The stride's 16 integrals, quadrature q in bits [16q+15:16q]
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - The beat is the final stride of its window
+   * - ``s_axis_tuser``
+     - in
+     - 4
+     - ``clk``
+     - Stride index
+   * - ``dec_valid``
+     - out
+     - 1
+     - ``clk``
+     - One-cycle pulse for each stride
+   * - ``dec_final``
+     - out
+     - 1
+     - ``clk``
+     - With ``dec_valid``, the stride ends its window
+   * - ``dec_data``
+     - out
+     - 72
+     - ``clk``
+     - Decision and confidence of the eight tones
+   * - ``ring_in``
+     - in
+     - 16
+     - ``ring_clk``
+     - Ring word from the previous slice or the host. Bit 15 is the frame bit.
+   * - ``ring_out``
+     - out
+     - 16
+     - ``ring_clk``
+     - Ring word to the next slice or the host, the ring register's output
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - Chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - Chain outputs ANDed with ``scan_en``, 0 in ``func``
+
+``dec_valid``, ``dec_final`` and ``dec_data`` come straight from registers. They
+are 0 whenever ``dec_valid`` is 0 and while the core domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.0 GHz, ``ring_clk`` 100 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - Both at 100 MHz, both resets inactive
+
+Integral stream
+---------------
+
+A beat is one stride. The block samples the stream at each rising edge of
+``clk`` and takes a beat when ``s_axis_tvalid`` is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Content
+   * - ``s_axis_tdata[32t+15:32t]``
+     - I integral of tone t, signed 16 bits (quadrature q = 2t)
+   * - ``s_axis_tdata[32t+31:32t+16]``
+     - Q integral of tone t, signed 16 bits (quadrature q = 2t + 1)
+   * - ``s_axis_tuser[3:0]``
+     - Stride index. It selects the stride's matrix and weights.
+   * - ``s_axis_tlast``
+     - 1 on the final stride of the window
+
+Windows
+~~~~~~~
+
+A window is a run of strides whose running sums add up. It begins with a beat
+whose stride index is 0 and ends with the stride that carries TLAST. The block
+is between windows after a core reset, after it has accepted a beat with TLAST,
+and after an overrun has marked a stride final. Between windows it waits for a
+beat with stride index 0, which starts the next window, and that stride
+restarts the running sums. Beats with any other stride index are discarded
+until then. Inside a window a beat is accepted while the stride buffer has
+a free entry, whatever its stride index, and only TLAST ends the window. A beat
+with stride index 0 that also carries TLAST is a window of one stride.
+
+Each accepted stride gives exactly one decision word, and the words leave in the
+order in which their strides were accepted. The word does not carry the stride
+index.
+
+Rate and latency
+~~~~~~~~~~~~~~~~
+
+At L = 8 the block sustains one stride every 32 cycles. When beats
+are at least 32 cycles apart no beat is ever dropped. Closer beats are taken
+while one of the two stride-buffer entries is free, and a beat that finds both
+full is dropped as an overrun. When beats are at least 32 cycles apart, the word
+with ``dec_final`` is sampled at most 88 rising edges after the edge that sampled
+the final beat.
+
+The block is busy from the first accepted beat of a window until its word with
+``dec_final`` has been sent. STATUS shows this as ``busy``. Load the SRAMs and
+write file entries only while the block is not busy, after the word with
+``dec_final`` and before the next window's first beat.
+
+Decision word
+-------------
+
+``dec_valid`` is high for one cycle for each accepted stride, and ``dec_data``
+and ``dec_final`` are valid in that cycle. ``dec_final`` is 1 when the stride
+carried TLAST or was marked final by an overrun.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Content
+   * - ``dec_data[9t]``
+     - Decision of tone t, t = 0 to 7
+   * - ``dec_data[9t+8:9t+1]``
+     - Confidence of tone t, unsigned 8 bits
+
+Hypotheses
+~~~~~~~~~~
+
+A hypothesis of tone t is one assignment of basis states to tone t and its
+spectral neighbours. In the table, bt is the state (0 or 1) of tone t. The
+index h has the state of tone t itself in bit 0 and the neighbours in ascending
+tone order above it. A middle tone has eight
+hypotheses and an edge tone four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 15 30
+
+   * - Tone
+     - Index h
+     - Pairs p
+     - Pair number i
+   * - 0
+     - b0 + 2 b1, h = 0 to 3
+     - 0, 1
+     - i = p
+   * - t = 1 to 6
+     - bt + 2 b(t-1) + 4 b(t+1), h = 0 to 7
+     - 4t - 2 to 4t + 1
+     - i = p - (4t - 2)
+   * - 7
+     - b7 + 2 b6, h = 0 to 3
+     - 26, 27
+     - i = p - 26
+
+A stride is scored as 28 pairs, p = 0 to 27, in this order. Pair number i of
+tone t scores hypothesis h = 2i in lane A and h = 2i + 1 in lane B. Lane A
+therefore holds the hypotheses in which tone t is in state 0, and lane B those
+in which it is in state 1. The weights of a hypothesis encode which neighbour
+states it assumes, and the block scores the records in h order without
+interpreting them.
+
+Operands
+~~~~~~~~
+
+Each score uses six running sums. Operand k (k = 0 to 5) of tone t is entry
+``clamp(2t - 2 + k, 0, 15)``. The operands are I and Q of tones t - 1, t and
+t + 1 in that order. At the band edges the address is clamped and never wraps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - k
+     - Middle tone t
+     - Tone 0
+     - Tone 7
+   * - 0
+     - 2t - 2 (I of t - 1)
+     - 0
+     - 12
+   * - 1
+     - 2t - 1 (Q of t - 1)
+     - 0
+     - 13
+   * - 2
+     - 2t (I of t)
+     - 0
+     - 14
+   * - 3
+     - 2t + 1 (Q of t)
+     - 1
+     - 15
+   * - 4
+     - 2t + 2 (I of t + 1)
+     - 2
+     - 15
+   * - 5
+     - 2t + 3 (Q of t + 1)
+     - 3
+     - 15
+
+For tone 0 the operands k = 0 and 1 repeat entry 0, and for tone 7 the operands
+k = 4 and 5 repeat entry 15. Give them weight 0 unless you mean to add to the
+weight of that entry.
+
+Arithmetic
+----------
+
+Each step is exact as written, and the model and the RTL agree bit for bit.
+``>>>`` is an arithmetic shift right.
+
+1. Input ``x[q]`` is ``s_axis_tdata[16q+15:16q]``, signed 16 bits, q = 0 to 15.
+2. Matrix coefficient ``M[r][c]`` is signed 12 bits in Q2.10, taken from the
+   stride's matrix.
+3. Row sum ``y[r] = sum over c = 0..15 of M[r][c] * x[c]``, exact, signed 32 bits.
+4. Rounded row result ``rr[r] = (y[r] + 512) >>> 10``, which rounds half up and
+   fits signed 22 bits.
+5. Running sum ``acc[r] = rr[r]`` sign-extended to 24 bits on the first stride of
+   a window, and otherwise ``sat24(acc[r] + rr[r])``. ``sat24`` clamps to
+   -2^23 to 2^23 - 1.
+6. Scoring operand ``a[r] = acc[r] >>> 10``, which is ``acc[r][23:10]``, signed
+   14 bits.
+7. Score ``s = sum over k = 0..5 of w[k] * a[e(k)] + bias``, with ``w[k]``
+   signed 12 bits, ``bias`` signed 24 bits and ``e(k)`` the operand entries
+   above. The score is exact in signed 30 bits.
+8. The winning hypothesis of tone t has the highest score. Equal scores go to
+   the lower h. The decision bit is bit 0 of the winning h.
+9. The confidence is the winning score minus the highest score among the
+   hypotheses whose bit 0 differs from the winner's. The difference is zero or
+   positive and saturates at 255.
+
+Memory rows
+-----------
+
+Each macro is written only as a whole row by a WRITE_ROW frame, whose select
+field names the macro. Write unused bits as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 22 44
+
+   * - Select
+     - Macro
+     - Address
+     - Row bits
+   * - 0
+     - Matrix bank 0, 128 bits
+     - {stride[3:0], column[3:0]}
+     - [12j+11:12j] = M[j][column], j = 0 to 7. [127:96] unused.
+   * - 1
+     - Matrix bank 1, 128 bits
+     - {stride[3:0], column[3:0]}
+     - [12j+11:12j] = M[8+j][column], j = 0 to 7. [127:96] unused.
+   * - 2
+     - Lane A wide, 128 bits
+     - {stride[3:0], row[3:0]}
+     - Bits [127:0] of lane A's 192-bit weight row
+   * - 3
+     - Lane A narrow, 64 bits
+     - {stride[3:0], row[3:0]}
+     - Bits [191:128] of lane A's 192-bit weight row
+   * - 4
+     - Lane B wide, 128 bits
+     - {stride[3:0], row[3:0]}
+     - Bits [127:0] of lane B's 192-bit weight row
+   * - 5
+     - Lane B narrow, 64 bits
+     - {stride[3:0], row[3:0]}
+     - Bits [191:128] of lane B's 192-bit weight row
+
+A lane's 192-bit weight row holds two records, record 0 in bits [95:0] and
+record 1 in bits [191:96]. A record holds weight k in bits [12k+11:12k]
+(k = 0 to 5) and the bias in bits [95:72]. Pair p of a stride uses row p / 2
+(rounded down) and record p mod 2 of each lane. Lane A's record scores the even
+hypothesis of the pair and lane B's the odd one. Rows 14 and 15 of each stride
+are not used. Note that record 1 spans both macros of a lane. To change
+it, write both rows.
+
+Register ring
+-------------
+
+The ring is a chain of 16-bit registers, one in each slice, clocked by
+``ring_clk``. Each slice forwards each word from ``ring_in`` to ``ring_out``
+with one cycle of delay, and all frames return to the host after the last
+slice. All slices are identical. A slice recognizes its frames only by their
+hop count.
+
+Words and frames
+~~~~~~~~~~~~~~~~
+
+A word with bit 15 = 0 is idle. The ring register resets to 16'h0000. A frame is
+a run of words with bit 15 = 1, and its opcode fixes its length. Frames may
+follow each other without idle words.
+
+Each slice splits the words into frames in the same way. A word with bit 15 = 1
+that follows an idle word, or the last word of a frame, is a header. An idle
+word that arrives before the frame has reached its opcode's length ends the frame
+early, and the frame is then cut short. A frame with opcode 7 has no length and
+ends at the next idle word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Header bits
+     - Content
+   * - [15]
+     - 1
+   * - [14:11]
+     - Hop count
+   * - [10:8]
+     - Opcode
+   * - [7:5]
+     - Select for WRITE_ROW. Other opcodes ignore it, and you should send 0.
+   * - [4:0]
+     - 0
+
+Each slice forwards a header with its hop count decremented by 1 modulo 16,
+and forwards all other words unchanged except for FETCH slots in the target. The
+slice that receives a header with hop count 0 is the frame's target. Slice 0 is
+the slice whose ``ring_in`` the host drives. A frame sent with hop count k is
+executed by slice k. With 12 slices it returns to the host with hop count
+(k + 4) mod 16, and hop counts 12 to 15 address no slice.
+
+Opcodes
+~~~~~~~
+
+Word counts include the header and the check word. A 30-bit value is carried in
+two data words, bits [14:0] in the first and bits [29:15] in the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 68
+
+   * - Code
+     - Name
+     - Words
+     - Words after the header
+   * - 0
+     - NOP
+     - 2
+     - Check word
+   * - 1
+     - WRITE_ROW
+     - 12
+     - Address word ([7:0] row address), 9 data words, check word
+   * - 2
+     - WRITE_ENTRY
+     - 5
+     - Entry word ([3:0] entry), 2 data words ([23:0] used), check word
+   * - 3
+     - READ_ENTRY
+     - 3
+     - Entry word ([3:0] entry), check word
+   * - 4
+     - WRITE_REG
+     - 5
+     - Register word ([3:0] address), 2 data words, check word
+   * - 5
+     - READ_REG
+     - 3
+     - Register word ([3:0] address), check word
+   * - 6
+     - FETCH
+     - 5
+     - 3 slot words, check word
+   * - 7
+     - reserved
+     - 
+     - Frame error at the target
+
+The 9 data words of WRITE_ROW carry 135 bits, least significant first. Data
+word i holds row bits [15i+14:15i] in its bits [14:0]. Bits above the macro's
+width (bits [134:128] for a 128-bit macro, [134:64] for a 64-bit macro) must
+be 0. In WRITE_ENTRY, data bits [29:24] must be 0. Bits [14:8] of the address
+word and bits [14:4] of the entry and register words are not used. Send them as
+0, and send the slot words of a FETCH as 16'h8000. The check word covers these
+bits, but the target does not check their values.
+
+Check word
+~~~~~~~~~~
+
+The last word of a frame is its check word, with the check value c in bits
+[14:0]. c starts at 15'h2AAA. For each earlier word w of the frame, in order, c
+is rotated left by one bit and then XORed with ``w[14:0]``::
+
+   c = {c[13:0], c[14]} ^ w[14:0]
+
+The header enters the check with its hop count taken as 0. The check word
+therefore stays the same as the frame travels. As an example, a READ_ENTRY of
+entry 5 in slice 2 is sent as 16'h9300, 16'h8005, 16'hACAC.
+
+Frame checks
+~~~~~~~~~~~~
+
+The target checks that the frame has its opcode's length, that its check word is
+right, that its opcode is not 7, that a WRITE_ROW names select 0 to 5, and that
+the bits that must be 0 are 0. These are header bits [4:0], the WRITE_ROW data
+bits above the macro's width and WRITE_ENTRY data bits [29:24]. A frame that
+fails is discarded and sets the ring status bit ``frame_error``. Slices that are
+not the target only forward the frame. The tail of a cut frame is read as a new
+frame, and like any frame it takes effect only if its length and check word are
+right in the slice it addresses.
+
+Requests
+~~~~~~~~
+
+A good WRITE_ROW, WRITE_ENTRY, READ_ENTRY, WRITE_REG or READ_REG starts a
+request, which crosses into the core domain, is executed there and returns a
+30-bit word. NOP and FETCH are handled in the ring domain alone and do not start
+a request. A good request frame is refused, and not executed, in two cases:
+
+- A request is pending when the frame's header or check word arrives. The
+  ring status bit ``refused`` is set.
+- The ring domain sees the core reset when the check word arrives. The ring
+  status bit ``core_reset`` is set.
+
+A request is pending from the frame that starts it until its handshake has
+returned to idle, with both the request level and the acknowledge low. The ring
+side starts a request only from idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Request
+     - Execution in the core domain and return word
+   * - WRITE_ROW
+     - The whole macro row is written in the first cycle in which the read
+       sequencer does not read that macro. Returns 0.
+   * - WRITE_ENTRY
+     - The entry is written through W1 in a cycle in which the write-back is
+       idle. Returns 0.
+   * - READ_ENTRY
+     - The entry is read through R7. Returns the entry sign-extended to 30 bits.
+   * - WRITE_REG
+     - The register is written as described under Control and status
+       registers. Returns 0.
+   * - READ_REG
+     - Returns the register's value zero-extended to 30 bits.
+
+FETCH
+~~~~~
+
+The host reads a slice's ring status and return word with a FETCH. As the
+frame passes, the target replaces slot 1 with the ring status word, slot 2 with
+return word bits [14:0] and slot 3 with return word bits [29:15], all with bit
+15 = 1, and writes a new check word over the frame as it leaves. Other slices
+forward the frame unchanged except for its hop count.
+
+The target also checks the FETCH as it arrived. If the frame was good, the
+target clears the sticky status bits that the reply carries as 1. If it was
+not, the target writes the complement of the new check word, sets
+``frame_error`` and clears nothing. The wrong check word tells you to discard
+the reply.
+
+The return word is the word of the last request that completed. It is loaded
+only when a request completes and is 0 after a ring reset. The ring status word
+in slot 1 has the following bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``return_valid``
+     - The last request completed and its return word is loaded. Cleared when
+       a new request starts.
+   * - 1
+     - ``pending``
+     - A request is pending
+   * - 2
+     - ``frame_error``
+     - Sticky. A frame for this slice was discarded.
+   * - 3
+     - ``refused``
+     - Sticky. A request frame arrived while a request was pending.
+   * - 4
+     - ``core_reset``
+     - Sticky. A frame was refused, or a request abandoned, because the core
+       domain was in reset.
+   * - 5
+     - ``abandoned``
+     - Sticky. A pending request was abandoned because of a core reset.
+   * - 14 to 6
+     - 
+     - 0
+
+Control and status registers
+----------------------------
+
+The registers live in the core domain and are reached with WRITE_REG and
+READ_REG. Other addresses read 0 and ignore writes. A core reset clears both
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 18 48
+
+   * - Register
+     - Address
+     - Bits
+     - Name
+     - Meaning
+   * - STATUS
+     - 0
+     - 0
+     - ``overrun``
+     - Sticky. A beat was dropped because both stride-buffer entries were full.
+   * - 
+     - 
+     - 1
+     - ``busy_write``
+     - Sticky. A WRITE_ROW or WRITE_ENTRY was executed while the block was busy.
+   * - 
+     - 
+     - 2
+     - ``window_discard``
+     - Sticky. A beat was discarded between windows because its stride index
+       was not 0.
+   * - 
+     - 
+     - 3
+     - ``busy``
+     - Live. A window is in progress.
+   * - 
+     - 
+     - 4
+     - ``pending_final``
+     - Live. A stride marked final is in flight.
+   * - DROPPED
+     - 1
+     - 15 to 0
+     - ``dropped``
+     - Beats dropped by an overrun or discarded between windows, saturating at
+       65535
+
+Writing 1 to a sticky bit of STATUS clears it, and writing 0 leaves it. The live
+bits ignore writes. Any write to DROPPED clears it. ``busy_write`` is set when
+the core starts to execute the write, if the block is busy in that cycle. When
+an event sets a sticky bit or counts a beat in the same cycle in which a write
+clears it, the event wins and is kept. The same holds for the sticky ring status
+bits and a FETCH that clears them.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - W0 and W1 name one entry in one cycle
+     - W1 wins and the write-back's value is lost. This does not happen in
+       normal operation, because W1 is issued only while the write-back is
+       idle.
+   * - WRITE_ENTRY while a window runs
+     - W1 is issued only while the write-back is idle, and a stale sum never
+       overwrites the written value. The next stride adds its row result to
+       the written value, unless that stride starts a new window and replaces
+       it. ``busy_write`` is set.
+   * - READ_ENTRY (R7) while a window runs
+     - Returns the entry's value from before or after a concurrent write-back of
+       that entry. The order is free.
+   * - WRITE_ROW while the block is busy
+     - Executed in the macro's first free cycle, and ``busy_write`` is set. A
+       stride in flight may read the old or the new row. The order is free, and
+       the window's decisions may mix both contents.
+   * - A request frame while a request is pending
+     - Refused and not executed. ``refused`` is set.
+   * - A request frame while the core domain is in reset
+     - Refused and not executed. ``core_reset`` is set.
+   * - FETCH or NOP while a request is pending
+     - Served in the ring domain. FETCH reports ``pending`` = 1.
+   * - A beat that finds both stride-buffer entries full
+     - Dropped. ``overrun`` is set and DROPPED counts it. If the beat carried
+       TLAST, the youngest stride in the buffer is marked final, so the window
+       still ends and the next one restarts.
+   * - A beat between windows with stride index other than 0
+     - Discarded. ``window_discard`` is set and DROPPED counts it. A TLAST on
+       such a beat has no effect.
+   * - A beat between windows with stride index 0 that finds both entries full
+     - Dropped as an overrun. It starts no window.
+   * - Scoring of stride n and write-back of stride n + 1 on one entry
+     - Ordered by the interlocks. Stride n reads the sums it wrote, and stride
+       n + 1 writes an entry only after stride n's last read of it.
+   * - A matrix or weight macro read and a loader write in one cycle
+     - Cannot happen. The write waits for a cycle without a read.
+   * - A sticky event and its clear in one cycle
+     - The event wins.
+   * - READ_REG while status events occur
+     - Returns the register's value in the cycle of the read. An event in that
+       cycle shows in the next read.
+
+Resets
+------
+
+Each reset port is asserted asynchronously and synchronized into each domain
+that uses it. Hold ``rst_n`` or ``ring_rst_n`` low for at least eight
+``ring_clk`` cycles (80 ns) with both clocks running, because the registers are
+reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Rising edges of the domain's clock
+   * - The domain enters reset
+     - The third after the port falls
+   * - The domain works normally again
+     - The fifth after the port rises, or the sixth when the port rises close
+       to an edge
+
+A beat or ring word sampled before the domain works normally again is ignored.
+The same counts, on ``ring_clk``, give the interval in which the ring domain
+sees the core reset, and, on ``clk``, the interval in which the core-side
+acknowledge and return word are held by the ring reset. In ``scan_mode`` the
+reset ports act directly, without synchronizers.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- While the core domain is in reset, beats are ignored and not counted, and
+  ``dec_valid``, ``dec_final`` and ``dec_data`` are 0.
+- While the ring domain is in reset, the ring register holds the idle word, so
+  ``ring_out`` is idle and words at ``ring_in`` are not taken.
+- While the ring domain sees the core reset, request frames for the slice are
+  refused, and no request reaches the core domain in reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset in mid-traffic stops the stream side:
+
+- All strides in flight are lost and give no decision word. Up to two words
+  may still leave in the two cycles before the domain enters reset.
+- STATUS and DROPPED are cleared.
+- The SRAM contents are kept. The accumulator file's entries are cleared
+  to 0.
+- The block is between windows after the reset. The rest of a window that the
+  reset broke is discarded beat by beat (``window_discard``, DROPPED) until a
+  beat with stride index 0 starts a new window. A broken window therefore
+  gives no further decisions and no word with ``dec_final``, because its TLAST
+  is discarded too.
+- The ring domain keeps forwarding words. FETCH and NOP for this slice are
+  served, and request frames are refused with ``core_reset``.
+
+A beat with stride index 0 in the first cycle in which the domain works again
+starts a window. A request frame whose check word arrives once the ring domain
+no longer sees the core reset is accepted and executed as normal.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset in mid-traffic affects only the ring:
+
+- The stream, the decisions, STATUS and DROPPED go on unchanged.
+- The ring register holds the idle word. Frames that pass the slice during the
+  reset are cut, and frames to the slices after it and replies to the
+  host are lost. Send them again after the reset.
+- The ring status and the return word are cleared.
+- After the reset, the next word with bit 15 = 1 is read as a header.
+
+A frame whose header arrives in the first cycle in which the ring domain works
+again is handled normally.
+
+Request in flight
+~~~~~~~~~~~~~~~~~
+
+A request crosses the bridge in four phases. The table gives the outcome of each
+reset alone in each phase. In all cases an SRAM row or file entry is written
+whole or not at all, because each request is one write in one cycle and reset
+assertion follows a clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Phase
+     - Core reset alone
+     - Ring reset alone
+   * - Waiting. The request level is high and the core has not copied the
+       request.
+     - Not executed. The ring side abandons the request when it sees the core
+       reset and sets ``core_reset`` and ``abandoned``. After its reset the
+       core takes a new request only after it has seen the request level low.
+     - The request level falls. If the core had already seen the level, it
+       copies the held request word, which the reset leaves unchanged, and
+       executes the request whole. Otherwise the request is not executed. No
+       return word is loaded.
+   * - Executing. The core has copied the request and not finished it.
+     - The core abandons it, and its write has either been done whole or not
+       at all. The ring side abandons it and sets ``core_reset`` and
+       ``abandoned``.
+     - The core executes it to completion. The return word is discarded.
+   * - Returning. The core has finished and raised acknowledge, and the ring
+       side has not loaded the return word.
+     - The request has taken effect. The ring side loads the return word as
+       normal and the request completes.
+     - The request has taken effect. The core-side acknowledge and return word
+       are cleared, and no return word is loaded.
+   * - Closing. The ring side has loaded the return word and the acknowledge
+       is still high.
+     - The request is complete and ``return_valid`` stays 1.
+     - The request is complete, but the return word and ``return_valid`` are
+       cleared.
+
+An abandoned request may have taken effect. After ``abandoned``, or after a
+ring reset, send the request again. A file entry or register can also be read
+back, but an SRAM row cannot.
