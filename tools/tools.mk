@@ -1,0 +1,64 @@
+# Tools and their rules
+
+# Programs: synthesis, and placement and routing
+SYNTHESIS := gatesyn
+PNR := laypnr
+PNR_BATCH = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+
+# Slow corner libraries, macros last since the first sets the units
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SYNTH_VT ?= RVT LVT SLVT
+SLOW_LIBS := $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS := $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
+
+# Lint
+# The clock gate cell is declared by its ports alone, since the kit's model holds a primitive that lint refuses.
+LINT_DIR := $(BLOCK)/lint
+LINT_MODELS := $(PLATFORM)/verilog/fakeram_256x128.v $(PLATFORM)/verilog/fakeram_256x64.v
+
+.PHONY: lint
+lint: $(RTL_FILES)
+	@echo "lint: $(DESIGN)"
+	@mkdir -p $(LINT_DIR)
+	@printf 'module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);\nendmodule\n' > $(LINT_DIR)/cells.v
+	@$(SYNTHESIS) lint --top $(DESIGN) --rules chip --empty-blackboxes --ours $(LINT_DIR)/cells.v \
+	    $(addprefix --ours ,$(LINT_MODELS)) $(RTL_FILES) > $(LINT_DIR)/lint.log 2>&1 \
+	    || { cat $(LINT_DIR)/lint.log; exit 1; }
+	@echo "lint: clean"
+
+# Synthesis
+SYNTH_DIR := $(BLOCK)/1_synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+STAMP_INPUTS_synth = $(RTL_FILES) tools/synthesize.tcl constraints/func.sdc constraints/common.sdc \
+    /opt/signoff/sdc.tcl $(SLOW_LIBS) $(MACRO_LIBS)
+STAMP_NOTE_synth = $(shell $(SYNTHESIS) --version) $(SYNTH_VT)
+
+$(SYNTH_NETLIST): $(call stamp,synth)
+	@echo "synthesis: $(DESIGN) into $(SYNTH_DIR)"
+	@rm -rf $(SYNTH_DIR)
+	@mkdir -p $(SYNTH_DIR)
+	@SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	    $(SYNTHESIS) tools/synthesize.tcl > $(SYNTH_DIR)/synthesis.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synthesis.log; exit 1; }
+	@printf 'source %s\n' $(abspath constraints/func.sdc) > $(SYNTH_DIR)/$(DESIGN).sdc
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synthesis.log
+	@sed 's/^/synthesis: /' $(SYNTH_DIR)/summary.txt
+
+# Equivalence with the RTL
+EQUIV_BUDGET ?= 1800
+prove = EQUIV_TOP=$(DESIGN) EQUIV_NETLIST=$(1) EQUIV_DIR=$(2) EQUIV_STAGES=$(SYNTH_DIR)/stages \
+    EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" EQUIV_SOURCES="$(RTL_FILES)" \
+    EQUIV_THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) tclsh tools/equivalence.tcl
+
+.PHONY: equivalence equivalence-placed
+equivalence: $(SYNTH_NETLIST)
+	@$(call prove,$(SYNTH_NETLIST),$(BLOCK)/equivalence/1_synth)
+
+equivalence-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	@$(call prove,$(PLACED_NETLIST),$(BLOCK)/equivalence/3_place)
+
+# Bench in the simulator
+.PHONY: bench
+bench:
+	@tclsh tools/bench.tcl $(BLOCK)/bench $(THREADS)
