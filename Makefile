@@ -1,0 +1,87 @@
+# Readout discriminator build
+
+BUILD ?= build
+DESIGN := discriminator
+BLOCK := $(BUILD)/$(DESIGN)
+THREADS ?= 8
+CONFIG := signoff/$(DESIGN).toml
+
+# Sources in the order of design.json, the package first
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+endif
+
+# Layout results that later steps read
+PLACED_DEF ?= $(BLOCK)/3_place.def
+PLACED_NETLIST ?= $(BLOCK)/3_place.v
+FINAL_DEF ?= $(BLOCK)/6_final.def
+FINAL_GDS ?= $(BLOCK)/6_final.gds
+
+.DEFAULT_GOAL := synth
+.PHONY: rtl synth sim early function ci ci-function ci-flow ci-equivalence ci-early ci-check signoff FORCE
+
+# Content stamps
+# A stage names its inputs in STAMP_INPUTS_name and depends on $(call stamp,name). The stamp is
+# rewritten only when the inputs' content changes, so a touched file redoes no stage. Inputs that
+# other stages write are made first.
+STAMPS := $(BLOCK)/stamps
+stamp = $(STAMPS)/$(1).sha256
+
+.SECONDEXPANSION:
+$(STAMPS)/%.sha256: $$(STAMP_INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(STAMP_NOTE_$*)"; sha256sum $(STAMP_INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $* changed"; fi
+
+FORCE:
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# The placement stage writes its DEF and netlist beside its database
+$(PLACED_DEF) $(PLACED_NETLIST): $(BLOCK)/3_place.odb ;
+
+# Quick checks of the RTL
+rtl: lint
+
+sim: bench
+
+synth: $(SYNTH_NETLIST)
+
+# Sign-off
+function:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BLOCK)/signoff/function
+
+early: $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
+	signoff run $(CONFIG) -j $(THREADS) --early $< --out $(BLOCK)/signoff/early
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(CONFIG) -j $(THREADS) --out $(BLOCK)/signoff/full
+
+# Continuous integration
+ci-function: function
+
+ci-flow: place
+
+ci-equivalence: equivalence-placed
+
+ci-early: $(PLACED_DEF)
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BLOCK)/signoff/early
+
+ci-check: layout-check layout-check-case
+
+CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
