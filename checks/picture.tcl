@@ -1,0 +1,34 @@
+# Layout picture
+
+source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# Draw cells, coloured by unit, macros, pins and the fence, without the supply grid
+proc draw_picture {} {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Misc/Regions" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  set group 0
+  foreach patterns $::picture_groups {
+    foreach pattern $patterns {
+      select -type Inst -name $pattern -highlight $group
+    }
+    incr group
+  }
+  gui::clear_selections
+  puts "picture: writing $::env(PICTURE)"
+  save_image -width 900 $::env(PICTURE)
+}
+
+# Draw offscreen, since the view settings apply only inside the viewer
+gui::show draw_picture false
