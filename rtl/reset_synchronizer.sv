@@ -25,6 +25,8 @@ module reset_synchronizer (
   end
 
   // Hand reset to the tester in scan mode
-  assign reset_n = scan_mode ? async_reset_n : assert_stage[1];
+  // An AND rather than a mux, so synthesis keeps no term that lets the raw
+  // reset through while scan_mode is low.
+  assign reset_n = assert_stage[1] & (async_reset_n | ~scan_mode);
 
 endmodule
