@@ -3,13 +3,52 @@
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 
 set failures 0
+set pending_count 0
 set selected [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "outline utilization keepouts pins macros fence scan layers"}]
 
-# Record one result
-proc judge {passed item detail} {
-  global failures
-  if {$passed} {
+# Read the project's own pending rows, whose keys have no colon
+proc read_pending {path} {
+  set rows [dict create]
+  if {![file exists $path]} {
+    return $rows
+  }
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^([^\s:#]+)\s+(.*\S)} $line -> key reason]} {
+      dict set rows $key $reason
+    }
+  }
+  close $handle
+  return $rows
+}
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+set pending [read_pending $pending_file]
+puts "check: [dict size $pending] own pending rows in $pending_file"
+
+# Return the reason of the pending row that covers a key, or an empty string
+proc pending_reason {key} {
+  global pending
+  dict for {pattern reason} $pending {
+    if {[string match $pattern $key]} {
+      return $reason
+    }
+  }
+  return ""
+}
+
+# Record one result under its key. A miss whose key is pending is reported and not counted. A pending
+# row over an item that passes fails, since the row must then be removed.
+proc judge {key passed item detail} {
+  global failures pending_count
+  set reason [pending_reason $key]
+  if {$passed && $reason eq ""} {
     puts "check: PASS $item: $detail"
+  } elseif {$passed} {
+    puts "check: FAIL $item: $detail, yet pending row $key stands"
+    incr failures
+  } elseif {$reason ne ""} {
+    puts "check: PENDING $item: $detail ($key: $reason)"
+    incr pending_count
   } else {
     puts "check: FAIL $item: $detail"
     incr failures
@@ -83,7 +122,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 # Start of the layout: utilization of the scan netlist over the L
 if {[wanted utilization]} {
   if {![info exists ::env(FLOORPLAN_DEF)] || ![file exists $::env(FLOORPLAN_DEF)]} {
-    judge 0 "utilization at start" "no floorplan DEF to read"
+    judge floorplan_utilization 0 "utilization at start" "no floorplan DEF to read"
   } else {
     puts "check: reading $::env(FLOORPLAN_DEF)"
     read_def $::env(FLOORPLAN_DEF)
@@ -98,7 +137,7 @@ if {[wanted utilization]} {
     }
     set l_area [polygon_area [die_polygon $::env(FLOORPLAN_DEF)]]
     set start [expr {($cell_area + $macro_area) / $l_area}]
-    judge [expr {abs($start - $utilization) <= 0.01}] "utilization at start" \
+    judge floorplan_utilization [expr {abs($start - $utilization) <= 0.01}] "utilization at start" \
       [format "%.1f%% (cells %.0f um2 after scan, macros %.0f um2, L %.0f um2), target %.0f%% within 1 point" \
         [expr {100 * $start}] $cell_area $macro_area $l_area [expr {100 * $utilization}]]
     odb::dbChip_destroy [[ord::get_db] getChip]
@@ -128,11 +167,11 @@ if {$shaped} {
   set shaped [expr {!$notch_corner_inside && $left == 0 && $bottom == 0}]
 }
 if {[wanted outline]} {
-  judge $shaped "outline" "die has [expr {[llength $die] / 2}] corners, an L with its notch at the north-east: [expr {$shaped ? "yes" : "no"}]"
+  judge floorplan_outline $shaped "outline" "die has [expr {[llength $die] / 2}] corners, an L with its notch at the north-east: [expr {$shaped ? "yes" : "no"}]"
 }
 if {!$shaped} {
   puts "check: stopping, since the remaining items need the L"
-  puts "check: $failures failed"
+  puts "check: $failures failed, $pending_count pending"
   exit 1
 }
 set notch_share [expr {($width - $inner_x) * ($height - $inner_y) / ($width * $height)}]
@@ -140,10 +179,10 @@ set north_arm $inner_x
 set east_arm $inner_y
 if {[wanted outline]} {
   lassign $notch_share_range low high
-  judge [expr {$notch_share >= $low && $notch_share <= $high}] "notch share" \
+  judge floorplan_notch_share [expr {$notch_share >= $low && $notch_share <= $high}] "notch share" \
     [format "%.1f%% of the %.2f x %.2f um box, allowed %.0f%% to %.0f%%" [expr {100 * $notch_share}] $width $height \
       [expr {100 * $low}] [expr {100 * $high}]]
-  judge [expr {$north_arm >= $arm_min && $east_arm >= $arm_min}] "arms" \
+  judge floorplan_arms [expr {$north_arm >= $arm_min && $east_arm >= $arm_min}] "arms" \
     [format "north arm %.2f um, east arm %.2f um, at least %.0f um" $north_arm $east_arm $arm_min]
 }
 
@@ -196,7 +235,7 @@ if {[wanted keepouts]} {
       }
     }
   }
-  judge [expr {$rows_in_notch == 0 && $cells_in_notch == 0 && $wires_in_notch == 0}] "notch kept out" \
+  judge floorplan_notch_keepout [expr {$rows_in_notch == 0 && $cells_in_notch == 0 && $wires_in_notch == 0}] "notch kept out" \
     "$rows_in_notch rows, $cells_in_notch cells and $wires_in_notch supply shapes in the notch"
   set halo_dbu [expr {round($macro_halo * $dbu) - 1}]
   set intruders 0
@@ -216,7 +255,7 @@ if {[wanted keepouts]} {
       }
     }
   }
-  judge [expr {$intruders == 0}] "macro halos" [format "%d cells within %.1f um of a macro" $intruders $macro_halo]
+  judge floorplan_macro_halos [expr {$intruders == 0}] "macro halos" [format "%d cells within %.1f um of a macro" $intruders $macro_halo]
 }
 
 # Pin sides
@@ -280,7 +319,7 @@ if {[wanted pins]} {
       lappend wrong $name
     }
   }
-  judge [expr {[llength $tones_low] == 128 && [llength $wrong] == 0}] "tones 0-3 on the notch's south face" \
+  judge floorplan_pins_tones_low [expr {[llength $tones_low] == 128 && [llength $wrong] == 0}] "tones 0-3 on the notch's south face" \
     "[llength $tones_low] ports, misplaced: [expr {[llength $wrong] ? [lrange $wrong 0 4] : "none"}]"
   set wrong {}
   foreach name $tones_high {
@@ -291,26 +330,26 @@ if {[wanted pins]} {
   foreach pattern {s_axis_tvalid s_axis_tlast s_axis_tuser*} {
     lappend wrong {*}[misplaced $sides $pattern notch_west]
   }
-  judge [expr {[llength $tones_high] == 128 && [llength $wrong] == 0}] "tones 4-7 and stream controls on the notch's west face" \
+  judge floorplan_pins_tones_high [expr {[llength $tones_high] == 128 && [llength $wrong] == 0}] "tones 4-7 and stream controls on the notch's west face" \
     "misplaced: [expr {[llength $wrong] ? [lrange $wrong 0 4] : "none"}]"
   set wrong [misplaced $sides dec_* west]
-  judge [expr {[llength $wrong] == 0}] "decisions on the west edge" "misplaced: [expr {[llength $wrong] ? [lrange $wrong 0 4] : "none"}]"
+  judge floorplan_pins_decisions [expr {[llength $wrong] == 0}] "decisions on the west edge" "misplaced: [expr {[llength $wrong] ? [lrange $wrong 0 4] : "none"}]"
   set wrong [concat [misplaced $sides ring_in* south 0 [expr {$width / 4}]] [misplaced $sides scan_in* south 0 [expr {$width / 4}]]]
-  judge [expr {[llength $wrong] == 0}] "ring and scan inputs at the south edge's west end" \
+  judge floorplan_pins_serial_inputs [expr {[llength $wrong] == 0}] "ring and scan inputs at the south edge's west end" \
     "misplaced: [expr {[llength $wrong] ? [lrange $wrong 0 4] : "none"}]"
   set wrong [concat [misplaced $sides ring_out* south [expr {$width / 2}]] [misplaced $sides scan_out* south [expr {$width / 2}]]]
-  judge [expr {[llength $wrong] == 0}] "ring and scan outputs in the south edge's east half" \
+  judge floorplan_pins_serial_outputs [expr {[llength $wrong] == 0}] "ring and scan outputs in the south edge's east half" \
     "misplaced: [expr {[llength $wrong] ? [lrange $wrong 0 4] : "none"}]"
   set wrong {}
   foreach name {clk ring_clk} {
     lappend wrong {*}[misplaced $sides $name south [expr {0.4 * $width}] [expr {0.6 * $width}]]
   }
-  judge [expr {[llength $wrong] == 0}] "clocks near the middle of the south edge" "misplaced: [expr {[llength $wrong] ? $wrong : "none"}]"
+  judge floorplan_pins_clocks [expr {[llength $wrong] == 0}] "clocks near the middle of the south edge" "misplaced: [expr {[llength $wrong] ? $wrong : "none"}]"
   set wrong {}
   foreach name {rst_n ring_rst_n scan_en scan_mode} {
     lappend wrong {*}[misplaced $sides $name south]
   }
-  judge [expr {[llength $wrong] == 0}] "resets and test controls on the south edge" "misplaced: [expr {[llength $wrong] ? $wrong : "none"}]"
+  judge floorplan_pins_controls [expr {[llength $wrong] == 0}] "resets and test controls on the south edge" "misplaced: [expr {[llength $wrong] ? $wrong : "none"}]"
 }
 
 # Macro orientations
@@ -321,7 +360,7 @@ if {[wanted macros]} {
       lappend turned "[$macro getName] [$macro getOrient]"
     }
   }
-  judge [expr {[llength $macros] == 6 && [llength $turned] == 0}] "macros upright" \
+  judge floorplan_macros_upright [expr {[llength $macros] == 6 && [llength $turned] == 0}] "macros upright" \
     "[llength $macros] macros, turned: [expr {[llength $turned] ? $turned : "none"}]"
 }
 
@@ -329,14 +368,14 @@ if {[wanted macros]} {
 if {[wanted fence]} {
   set region [$block findRegion accumulator_file]
   if {$region eq "NULL"} {
-    judge 0 "file fence" "no region accumulator_file"
+    judge floorplan_fence_contiguous 0 "file fence" "no region accumulator_file"
   } else {
     set boxes [$region getBoundaries]
     set box [lindex $boxes 0]
     set fence_area [expr {[um [$box getDX]] * [um [$box getDY]]}]
-    judge [expr {[llength $boxes] == 1 && [$region getRegionType] eq "EXCLUSIVE"}] "file fence contiguous" \
+    judge floorplan_fence_contiguous [expr {[llength $boxes] == 1 && [$region getRegionType] eq "EXCLUSIVE"}] "file fence contiguous" \
       "[llength $boxes] box, [$region getRegionType]"
-    judge [expr {$fence_area <= $file_share_max * $row_area}] "file fence size" \
+    judge floorplan_fence_size [expr {$fence_area <= $file_share_max * $row_area}] "file fence size" \
       [format "%.0f um2, %.1f%% of %.0f um2 of rows, at most %.0f%%" $fence_area [expr {100 * $fence_area / $row_area}] \
         $row_area [expr {100 * $file_share_max}]]
 
@@ -370,7 +409,7 @@ if {[wanted fence]} {
         }
       }
     }
-    judge [expr {$file_cells > 0 && $outside == 0 && $strangers == 0}] "file cells fenced" \
+    judge floorplan_fence_cells [expr {$file_cells > 0 && $outside == 0 && $strangers == 0}] "file cells fenced" \
       "$file_cells file cells, $outside outside the fence, $strangers other cells inside"
     set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
     lassign [dict get $lanes mac] mac_sum mac_count
@@ -378,11 +417,11 @@ if {[wanted fence]} {
     if {$mac_count && $score_count} {
       set mac_x [expr {$mac_sum / $mac_count}]
       set score_x [expr {$score_sum / $score_count}]
-      judge [expr {($centre - $mac_x) * ($centre - $score_x) < 0}] "file between the lanes" \
+      judge floorplan_fence_between [expr {($centre - $mac_x) * ($centre - $score_x) < 0}] "file between the lanes" \
         [format "fence centre at x %.1f um, scoring lanes at %.1f um, MAC lanes at %.1f um" \
           [um $centre] [um $score_x] [um $mac_x]]
     } else {
-      judge 0 "file between the lanes" "no lane cells found"
+      judge floorplan_fence_between 0 "file between the lanes" "no lane cells found"
     }
   }
 }
@@ -540,12 +579,12 @@ if {[wanted scan]} {
     if {[llength $members] == 0 && $problem eq ""} {
       set problem "holds no flop"
     }
-    judge [expr {$problem eq ""}] "scan chain $index" \
+    judge floorplan_scan_chain_$index [expr {$problem eq ""}] "scan chain $index" \
       "[llength $members] flops on $expected[expr {$problem eq "" ? "" : ", $problem"}]"
     incr stitched [llength $members]
   }
   set loose [llength [lmap {flop used} $scan_flops {if {$used} continue; set flop}]]
-  judge [expr {$loose == 0}] "every scan flop on a chain" "$stitched stitched, $loose left out"
+  judge floorplan_scan_coverage [expr {$loose == 0}] "every scan flop on a chain" "$stitched stitched, $loose left out"
 }
 
 # Routing layers
@@ -553,7 +592,7 @@ if {[wanted layers]} {
   set tech [ord::get_db_tech]
   set top [[$tech findLayer $top_signal_layer] getRoutingLevel]
   regexp {^(\w+)-(\w+)$} $signal_layers -> low high
-  judge [expr {[[$tech findLayer $high] getRoutingLevel] <= $top}] "signal layer setting" \
+  judge floorplan_layers_setting [expr {[[$tech findLayer $high] getRoutingLevel] <= $top}] "signal layer setting" \
     "signals on $signal_layers, none above $top_signal_layer"
   set high_signal 0
   foreach bterm [$block getBTerms] {
@@ -572,15 +611,21 @@ if {[wanted layers]} {
       continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [odb::getWireShapes $wire] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $top} {
-          incr high_signal
-        }
+    if {$wire eq "NULL"} {
+      continue
+    }
+
+    # Walk the wire's segments and vias, each on its layer
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+        incr high_signal
       }
     }
   }
-  judge [expr {$high_signal == 0}] "signals on $top_signal_layer and below" "$high_signal signal shapes above"
+  judge floorplan_layers_signals [expr {$high_signal == 0}] "signals on $top_signal_layer and below" "$high_signal signal shapes above"
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set layers {}
@@ -604,10 +649,10 @@ if {[wanted layers]} {
     set layers [lsort -unique $layers]
     set pin_layers [lsort -unique $pin_layers]
     set meshed [expr {[lsearch $layers [lindex $supply_layers 0]] >= 0 && [lsearch $layers [lindex $supply_layers 1]] >= 0}]
-    judge [expr {$meshed && $pin_layers eq [list [lindex $supply_layers end]]}] "$net_name mesh" \
+    judge floorplan_layers_${net_name}_mesh [expr {$meshed && $pin_layers eq [list [lindex $supply_layers end]]}] "$net_name mesh" \
       "straps on $layers, pins on [expr {[llength $pin_layers] ? $pin_layers : "nothing"}]"
   }
 }
 
-puts "check: $failures failed"
+puts "check: $failures failed, $pending_count pending"
 exit [expr {$failures ? 1 : 0}]

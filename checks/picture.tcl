@@ -8,7 +8,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF)
 
-# Draw cells, coloured by unit, macros, pins and the fence, without the supply grid
+# Draw cells, coloured by unit, macros, pins and the fence, without the supply grid. A routed layout
+# shows its signal and clock wires too.
 proc draw_picture {} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
@@ -16,6 +17,12 @@ proc draw_picture {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
+  if {[info exists ::env(ROUTED)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  }
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   set group 0

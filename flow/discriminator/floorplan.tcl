@@ -163,7 +163,7 @@ set tones_low {}
 for {set bit 0} {$bit < 128} {incr bit} {
   lappend tones_low "s_axis_tdata\[$bit\]"
 }
-place_port_row $notch_south_face $tones_low [expr {$north_arm + 2.0}] 0.384
+place_port_row $notch_south_face $tones_low [expr {$north_arm + 2.0}] $stream_pin_step
 
 # Put the stream controls at the foot of the notch's west face, next to the inner corner and both
 # capture strips, then tones 4-7 above them
@@ -174,7 +174,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 for {set bit 128} {$bit < 256} {incr bit} {
   lappend stream_west "s_axis_tdata\[$bit\]"
 }
-place_port_row $notch_west_face $stream_west [expr {$east_arm + 2.0}] 0.384
+place_port_row $notch_west_face $stream_west [expr {$east_arm + 2.0}] $stream_pin_step
 
 # Spread the decisions along the west edge of the south band
 set decisions {dec_valid dec_final}

@@ -22,6 +22,31 @@ scan_stitch [dict get $domains $core_clock] $core_chains 0 $scan_enable_port \
 scan_stitch [dict get $domains $ring_clock] $ring_chains $core_chains $scan_enable_port \
   $synchronizer_first_stage_pattern $scan_column_width $scan_gate_master
 
+# Put a buffer on every port that meets logic: those that buffer_ports leaves out, since they are under
+# case analysis or have no delay, and the scan outputs behind their gates. The clocks get theirs from the tree.
+proc buffer_remaining_ports {master skip} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $skip || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell $master -net [$net getName] -buffer_name port_buffer -net_name port_net
+      incr count
+    }
+  }
+  puts "place: $count more ports get a buffer"
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
+buffer_remaining_ports $port_buffer_master [list $core_clock $ring_clock]
+
 # Buffer long and heavy nets, the scan enable's tree among them, then legalize
 estimate_parasitics -placement
 repair_design -case_ports
