@@ -62,3 +62,5 @@ equivalence-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 .PHONY: bench
 bench:
 	@tclsh tools/bench.tcl $(BLOCK)/bench $(THREADS)
+
+include tools/own_checks.mk
