@@ -38,6 +38,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 # The placement stage writes its DEF and netlist beside its database
 $(PLACED_DEF) $(PLACED_NETLIST): $(BLOCK)/3_place.odb ;

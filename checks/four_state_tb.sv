@@ -1,0 +1,223 @@
+// Four-state control output testbench
+
+`timescale 1ns/1ps
+
+module four_state_tb;
+
+  localparam int BEAT_SPACING = 32;
+  localparam logic [14:0] CHECK_START = 15'h2AAA;
+
+  logic          clk = 1'b0;
+  logic          ring_clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic          ring_rst_n = 1'b0;
+  logic          s_axis_tvalid = 1'b0;
+  logic [255:0]  s_axis_tdata = '0;
+  logic          s_axis_tlast = 1'b0;
+  logic [3:0]    s_axis_tuser = '0;
+  logic [15:0]   ring_in = '0;
+  logic          dec_valid;
+  logic          dec_final;
+  logic [71:0]   dec_data;
+  logic [15:0]   ring_out;
+  logic [7:0]    scan_out;
+
+  // Core clock at 1 GHz, ring clock at 100 MHz with an offset, since the two are asynchronous
+  always #0.5 clk = ~clk;
+  initial begin
+    #3.3;
+    forever #5 ring_clk = ~ring_clk;
+  end
+
+  discriminator dut (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .dec_valid(dec_valid),
+    .dec_final(dec_final),
+    .dec_data(dec_data),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(8'd0),
+    .scan_out(scan_out)
+  );
+
+  // Unknown control outputs, counted once the resets have acted
+  bit checking = 1'b0;
+  int core_checks = 0;
+  int ring_checks = 0;
+  int unknown_valid = 0;
+  int unknown_final = 0;
+  int unknown_scan = 0;
+  int unknown_frame = 0;
+  int unknown_data = 0;
+  int decisions = 0;
+  int frame_words = 0;
+  bit core_reported = 1'b0;
+
+  always @(negedge clk) begin
+    if (checking) begin
+      core_checks++;
+      if ($isunknown(dec_valid)) begin
+        unknown_valid++;
+      end
+      if ($isunknown(dec_final)) begin
+        unknown_final++;
+      end
+      if ($isunknown(scan_out)) begin
+        unknown_scan++;
+      end
+      if (dec_valid === 1'b1) begin
+        decisions++;
+      end
+      if ($isunknown(dec_data) && dec_valid !== 1'b1) begin
+        unknown_data++;
+      end
+      if ($isunknown({dec_valid, dec_final, scan_out}) && !core_reported) begin
+        core_reported = 1'b1;
+        $display("four-state: first unknown core output at %t: dec_valid %b dec_final %b scan_out %b",
+          $time, dec_valid, dec_final, scan_out);
+      end
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (checking) begin
+      ring_checks++;
+      if (ring_out[15] === 1'b1) begin
+        frame_words++;
+      end
+      if ($isunknown(ring_out[15])) begin
+        unknown_frame++;
+        if (unknown_frame == 1) begin
+          $display("four-state: first unknown ring_out[15] at %t", $time);
+        end
+      end
+    end
+  end
+
+  // Ring words
+  task automatic ring_word(logic [15:0] word);
+    @(negedge ring_clk);
+    ring_in = word;
+  endtask
+
+  task automatic ring_idle(int words);
+    repeat (words) begin
+      ring_word(16'h0000);
+    end
+  endtask
+
+  // Send a frame to this slice (hop 0), closed by its check word over the earlier words
+  task automatic ring_frame(logic [2:0] opcode, logic [14:0] body [$]);
+    logic [14:0] check;
+    logic [14:0] header;
+    header = {4'd0, opcode, 3'd0, 5'd0};
+    check = {CHECK_START[13:0], CHECK_START[14]} ^ header;
+    ring_word({1'b1, header});
+    foreach (body[i]) begin
+      check = {check[13:0], check[14]} ^ body[i];
+      ring_word({1'b1, body[i]});
+    end
+    ring_word({1'b1, check});
+    ring_idle(2);
+  endtask
+
+  task automatic ring_traffic();
+    ring_frame(3'd0, {});
+    ring_frame(3'd5, {15'd0});
+    ring_frame(3'd6, {15'd0, 15'd0, 15'd0});
+    ring_frame(3'd4, {15'd0, 15'h001f, 15'd0});
+    ring_frame(3'd3, {15'd3});
+    ring_frame(3'd6, {15'd0, 15'd0, 15'd0});
+  endtask
+
+  // Stream beats: one window of strides 0 to 3, the last with TLAST
+  task automatic beats();
+    for (int stride = 0; stride < 4; stride++) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tuser = 4'(stride);
+      s_axis_tlast = stride == 3;
+      for (int word = 0; word < 8; word++) begin
+        s_axis_tdata[32*word+:32] = $urandom;
+      end
+      @(negedge clk);
+      s_axis_tvalid = 1'b0;
+      s_axis_tlast = 1'b0;
+      repeat (BEAT_SPACING - 2) @(negedge clk);
+    end
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+
+    // Assert both resets with idle inputs until the synchronizers have passed them on
+    $display("four-state: both resets asserted");
+    repeat (8) @(posedge ring_clk);
+    checking = 1'b1;
+    $display("four-state: checking the control outputs from %t", $time);
+    repeat (2) @(posedge ring_clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    $display("four-state: both resets released");
+    repeat (100) @(posedge clk);
+
+    // Traffic on both interfaces
+    $display("four-state: a window of beats and ring frames");
+    fork
+      beats();
+      ring_traffic();
+    join
+
+    // Core reset alone in the middle of a window and a frame
+    $display("four-state: core reset alone during traffic");
+    fork
+      beats();
+      ring_traffic();
+      begin
+        repeat (60) @(posedge clk);
+        rst_n = 1'b0;
+        repeat (40) @(posedge clk);
+        rst_n = 1'b1;
+      end
+    join
+
+    // Ring reset alone in the middle of a frame
+    $display("four-state: ring reset alone during traffic");
+    fork
+      beats();
+      ring_traffic();
+      begin
+        repeat (3) @(posedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (6) @(posedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+
+    // Let the last strides and frames drain
+    ring_idle(10);
+    repeat (200) @(posedge clk);
+
+    $display("four-state: %0d core cycles and %0d ring cycles checked", core_checks, ring_checks);
+    $display("four-state: %0d decision words and %0d frame words came out", decisions, frame_words);
+    $display("four-state: unknown dec_valid %0d, dec_final %0d, scan_out %0d, ring_out[15] %0d cycles",
+      unknown_valid, unknown_final, unknown_scan, unknown_frame);
+    $display("four-state: note: dec_data unknown while dec_valid is low in %0d cycles", unknown_data);
+    if (unknown_valid + unknown_final + unknown_scan + unknown_frame > 0) begin
+      $error("FOUR STATE FAIL");
+    end else begin
+      $display("FOUR STATE PASS");
+    end
+    $finish;
+  end
+
+endmodule
