@@ -108,8 +108,6 @@ module ring_agent (
 
   always_comb begin
     reserved_mask = 15'd0;
-    if (frame_request && word_index == 4'd1)
-      reserved_mask = frame_opcode == OPCODE_WRITE_ROW ? 15'h7F00 : 15'h7FF0;
     if (frame_opcode == OPCODE_WRITE_ROW && narrow_row && word_index == 4'd6)
       reserved_mask = 15'h7FF0;
     if (frame_opcode == OPCODE_WRITE_ROW && narrow_row && word_index > 4'd6)
@@ -155,7 +153,8 @@ module ring_agent (
   logic [5:0]  status;
   logic [15:0] ring_next;
 
-  assign status = {sticky, request || acknowledge, return_valid};
+  // Report the return word only once the handshake has closed
+  assign status = {sticky, request || acknowledge, return_valid && !request && !acknowledge};
 
   always_comb begin
     ring_next = ring_in;
