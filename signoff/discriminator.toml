@@ -12,7 +12,7 @@ gds = "build/discriminator/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-corners = ["SS", "FF"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
@@ -70,3 +70,5 @@ reason = "scan flip-flops are swapped in and their chains stitched after placeme
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
