@@ -72,7 +72,7 @@ ci-early: $(PLACED_DEF)
 
 ci-check: layout-check layout-check-case
 
-CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-check
+CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults
 
 ci:
 	@passed=0; failed=0; \
