@@ -18,6 +18,11 @@ PLACED_NETLIST ?= $(BLOCK)/3_place.v
 FINAL_DEF ?= $(BLOCK)/6_final.def
 FINAL_GDS ?= $(BLOCK)/6_final.gds
 
+# Layout that sign-off reads, the routed layout after the ECO
+SIGNED_DEF := $(BLOCK)/7_eco.def
+SIGNED_GDS := $(BLOCK)/7_eco.gds
+PRE_ECO := $(BLOCK)/signoff/pre_eco
+
 .DEFAULT_GOAL := synth
 .PHONY: rtl synth sim early function ci ci-function ci-flow ci-equivalence ci-early ci-check signoff FORCE
 
@@ -38,6 +43,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include checks/checks.mk
 
 # The placement stage writes its DEF and netlist beside its database
@@ -57,8 +63,13 @@ function:
 early: $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 	signoff run $(CONFIG) -j $(THREADS) --early $< --out $(BLOCK)/signoff/early
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(CONFIG) -j $(THREADS) --out $(BLOCK)/signoff/full
+# Extract the routed layout before the ECO, which mends what these parasitics show
+$(PRE_ECO)/parasitics/SS.spef $(PRE_ECO)/parasitics/FF.spef: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(CONFIG) -j $(THREADS) -D layout=6_final --only parasitics --out $(PRE_ECO)
+
+# Add SIGNOFF_FLAGS=--record to renew runs/signoff.csv
+signoff: $(SYNTH_NETLIST) $(SIGNED_DEF) $(SIGNED_GDS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BLOCK)/signoff/full
 
 # Continuous integration
 ci-function: function

@@ -77,9 +77,9 @@ stated outcome, and low when it breaks a rule in a corner case.
      - Bit 15 of every ring word is a frame bit, the ring register resets to
        idle, and every frame ends with a check word that the target verifies
        before it starts a request.
-     - ``ring_faults``, with a cut frame and a bad check word, both discarded
+     - ``frames``, with a cut frame and a bad check word, both discarded
        and flagged and the SRAM contents checked through the next window's
-       decisions, and ``reset_ring``
+       decisions, and ``ring_reset``
    * - L3. A core reset alone leaves the ring agent accepting requests
      - A weight write that arrived during a 2 us core reset was executed after
        it, and a file read in flight returned a cleared word as valid.
@@ -87,14 +87,14 @@ stated outcome, and low when it breaks a rule in a corner case.
      - The core reset is synchronized into the ring domain. While it is
        asserted the agent refuses frames for its slice, flags them and abandons
        a pending request.
-     - ``reset_core``, with ring frames and a read in flight, and an access in
+     - ``core_reset``, with ring frames and a read in flight, and an access in
        the first cycle after the reset
    * - L4. A ring file write is lost inside the read-modify-write
      - W1 issued between a row's R6 read and its W0 write was overwritten by
        the write-back.
      - low
      - W1 is issued only while the write-back is idle.
-     - ``file_port``, with an assertion that W1 never falls inside a
+     - ``file_writes``, with an assertion that W1 never falls inside a
        read-modify-write
    * - B1. Turned weight SRAMs do not fit across the north arm
      - An 84-um macro plus two 2-um halos needs 88 um. The arm was 86 um at the
@@ -137,7 +137,7 @@ stated outcome, and low when it breaks a rule in a corner case.
      - high
      - Two plain flip-flops follow each reset synchronizer, so assertion also
        follows a clock edge and the whole reset tree is timed.
-     - ``reset_core``, with a reset during loading and the SRAM contents
+     - ``core_reset``, with a reset during loading and the SRAM contents
        checked through the next window's decisions, and the reset tree timed
        with the rest of the design
    * - S3. A window broken by a core reset gives wrong decisions
@@ -146,5 +146,5 @@ stated outcome, and low when it breaks a rule in a corner case.
      - high
      - A window is accepted only from a beat with stride index 0. Beats before
        it are discarded and counted, and ``window_discard`` is set.
-     - ``reset_core``, with a reset in mid-window and the discarded beats
+     - ``core_reset``, with a reset in mid-window and the discarded beats
        counted

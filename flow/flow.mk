@@ -22,9 +22,9 @@ STAMP_INPUTS_5_1_grt = $(LAYOUT_COMMON) $(BLOCK)/4_cts.odb $(FLOW_DIR)/lib/grt.t
 STAMP_INPUTS_5_2_route = $(LAYOUT_COMMON) $(BLOCK)/5_1_grt.odb $(FLOW_DIR)/lib/route.tcl
 STAMP_INPUTS_6_final = $(LAYOUT_COMMON) $(BLOCK)/5_2_route.odb $(FLOW_DIR)/lib/final.tcl
 STAMP_INPUTS_6_gds = $(BLOCK)/6_final.def $(FLOW_DIR)/lib/gds.py
-ECO_PARASITICS ?= $(BLOCK)/signoff/full/parasitics
+ECO_PARASITICS ?= $(BLOCK)/signoff/pre_eco/parasitics
 STAMP_INPUTS_7_eco = $(LAYOUT_COMMON) $(BLOCK)/6_final.odb $(FLOW_DIR)/$(DESIGN)/eco.tcl \
-  $(wildcard $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
+  $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 STAMP_INPUTS_7_gds = $(BLOCK)/7_eco.def $(FLOW_DIR)/lib/gds.py
 
 .PHONY: floorplan place cts grt route final gds eco layout-check layout-check-case layout-picture

@@ -3,10 +3,14 @@
 include = "signoff/discriminator.limits.toml"
 design = "design.json"
 
+# The routed layout after the ECO; -D layout=6_final reads the one before it
+[vars]
+layout = "7_eco"
+
 [files]
 synth = "build/discriminator/1_synth/discriminator.v"
-def = "build/discriminator/6_final.def"
-gds = "build/discriminator/6_final.gds"
+def = "build/discriminator/$layout.def"
+gds = "build/discriminator/$layout.gds"
 
 # Modes
 [[mode]]

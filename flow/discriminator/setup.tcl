@@ -121,8 +121,9 @@ set route_start_slack -10
 set route_time_limit 1800
 
 # Slack in ps under which the ECO on the routed layout mends an end
+# Keep 3 ps of hold, so the ECO's own rerouting cannot undo a fix of under a picosecond
 set eco_setup_margin 0
-set eco_hold_margin 0
+set eco_hold_margin 3
 
 # Layouts for the GDS merge. The SRAMs have no layout and stay black boxes with their abstract's pins.
 set klayout_tech $platform_dir/KLayout/asap7.lyt
