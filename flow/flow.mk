@@ -113,9 +113,9 @@ layout-check-case: $(BLOCK)/3_place.odb
 # Pictures of the placed and the routed layout, cut to 32 colours to stay small
 ROUTED_PICTURE := runs/$(DESIGN)_routed.png
 layout-picture: $(LAYOUT_PICTURE) $(ROUTED_PICTURE)
-$(ROUTED_PICTURE): $(BLOCK)/6_final.odb checks/picture.tcl
+$(ROUTED_PICTURE): $(BLOCK)/7_eco.odb checks/picture.tcl
 	@mkdir -p $(@D)
-	$(LAYOUT_ENV) DEF=$(BLOCK)/6_final.def PICTURE=$@ ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	$(LAYOUT_ENV) DEF=$(BLOCK)/7_eco.def PICTURE=$@ ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit checks/picture.tcl
 	magick $@ -colors 32 $@
 

@@ -1,0 +1,93 @@
+# Hand-off views
+
+# Views of the layout that sign-off reads, or of another stage with VIEWS_STAGE=6_final
+VIEWS_STAGE ?= $(basename $(notdir $(SIGNED_DEF)))
+STAGE_FILES := $(addprefix $(BLOCK)/$(VIEWS_STAGE),.odb .def .gds .v)
+HANDOFF := $(BLOCK)/handoff
+VIEWS_DIR := $(BLOCK)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEWS_ENV := $(LAYOUT_ENV) VIEWS_STAGE=$(VIEWS_STAGE) HANDOFF_DIR=$(HANDOFF) VIEWS_DIR=$(VIEWS_DIR)
+
+VIEW_LEF := $(HANDOFF)/$(DESIGN).lef
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+VIEW_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
+
+# View inputs, held by content and by the stage's name, so that another stage redoes the views
+VIEWS_COMMON := $(FLOW_DIR)/lib/load.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/views.tcl \
+  $(FLOW_DIR)/$(DESIGN)/setup.tcl $(wildcard constraints/*.sdc)
+STAMP_INPUTS_views_copy = $(BLOCK)/$(VIEWS_STAGE).gds $(BLOCK)/$(VIEWS_STAGE).v
+STAMP_INPUTS_views_abstract = $(VIEWS_COMMON) $(BLOCK)/$(VIEWS_STAGE).odb $(FLOW_DIR)/lib/views_abstract.tcl
+STAMP_INPUTS_views_corner = $(VIEWS_COMMON) $(BLOCK)/$(VIEWS_STAGE).odb $(FLOW_DIR)/lib/views_corner.tcl
+STAMP_INPUTS_views_constraints = $(VIEWS_COMMON) $(BLOCK)/$(VIEWS_STAGE).def $(VIEW_SPEFS) \
+  $(FLOW_DIR)/lib/views_constraints.tcl
+STAMP_NOTE_views_copy = $(VIEWS_STAGE)
+STAMP_NOTE_views_abstract = $(VIEWS_STAGE)
+STAMP_NOTE_views_corner = $(VIEWS_STAGE)
+STAMP_NOTE_views_constraints = $(VIEWS_STAGE)
+
+# Run a views script with its log in the block's logs, and print its own lines:
+# $(call run_views,PROGRAM,SETTINGS,SCRIPT,LOG)
+run_views = mkdir -p $(BLOCK)/logs && $(VIEWS_ENV) $(2) $(1) $(FLOW_DIR)/lib/$(3).tcl > $(BLOCK)/logs/$(4).log 2>&1 \
+  || { tail -20 $(BLOCK)/logs/$(4).log; exit 1; }; grep '^views:' $(BLOCK)/logs/$(4).log
+
+.PHONY: views views-check views-check-case
+views: views-check views-check-case
+	@ls -l $(VIEW_FILES)
+
+# The stage writes its DEF and netlist beside its database
+$(BLOCK)/$(VIEWS_STAGE).def $(BLOCK)/$(VIEWS_STAGE).v: $(BLOCK)/$(VIEWS_STAGE).odb
+
+# Layout and netlist as they are
+$(call stamp,views_copy): $(STAGE_FILES)
+$(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v: $(call stamp,views_copy)
+	@mkdir -p $(@D)
+	cp $(BLOCK)/$(VIEWS_STAGE)$(suffix $@) $@
+
+# Abstract with the notch left free
+$(call stamp,views_abstract): $(STAGE_FILES)
+$(VIEW_LEF): $(call stamp,views_abstract)
+	@echo "views: abstract of $(VIEWS_STAGE)"
+	@$(call run_views,$(PNR_BATCH),,views_abstract,views_abstract)
+
+# Parasitics and timing model of each corner, each in a session with that corner alone
+$(call stamp,views_corner): $(STAGE_FILES)
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(call stamp,views_corner)
+	@echo "views: $* corner of $(VIEWS_STAGE)"
+	@$(call run_views,$(PNR_BATCH),VIEWS_CORNER=$*,views_corner,views_$*)
+
+# Constraints of each mode, resolved into one file on the extracted layout. OpenROAD reads the layout
+# from its DEF, since it can't read the layout program's database.
+$(call stamp,views_constraints): $(STAGE_FILES) $(VIEW_SPEFS)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(call stamp,views_constraints)
+	@echo "views: $* mode of $(VIEWS_STAGE)"
+	@$(call run_views,$(OPENROAD) -no_init -no_splash -exit,VIEWS_MODE=$*,views_constraints,views_$*)
+
+# Check of the views, on the given abstract
+VIEWS_CHECK_ENV = DESIGN=$(DESIGN) FLOW_DIR=$(FLOW_DIR) VIEWS_NETLIST=$(HANDOFF)/$(DESIGN).v \
+  VIEWS_DEF=$(BLOCK)/$(VIEWS_STAGE).def VIEWS_LIBS="$(VIEW_LIBS)"
+check_views = $(VIEWS_CHECK_ENV) VIEWS_LEF=$(1) $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/lib/views_check.tcl \
+  > $(2) 2>&1; status=$$?; grep '^views:' $(2); exit $$status
+
+views-check: $(VIEW_FILES) $(FLOW_DIR)/lib/views_check.tcl
+	@echo "views: checking the views of $(VIEWS_STAGE) in $(HANDOFF)"
+	@$(call check_views,$(VIEW_LEF),$(VIEWS_DIR)/check.log)
+
+# The check must fail on an abstract with the clock pin taken out, and on the layout program's own
+# abstract, whose obstructions cover the notch
+VIEWS_CASES := $(VIEWS_DIR)/cases
+views-check-case: $(VIEW_FILES) $(FLOW_DIR)/lib/views_check.tcl
+	@mkdir -p $(VIEWS_CASES)
+	@sed '/^  PIN clk$$/,/^  END clk$$/d' $(VIEW_LEF) > $(VIEWS_CASES)/missing_pin.lef
+	@if ($(call check_views,$(VIEWS_CASES)/missing_pin.lef,$(VIEWS_CASES)/missing_pin.log)) > /dev/null; then \
+	  echo "views: the missing clock pin went unnoticed"; exit 1; \
+	fi
+	@grep -q 'FAULT the abstract has no pin for port clk$$' $(VIEWS_CASES)/missing_pin.log
+	@echo "views: the missing clock pin was caught"
+	@if ($(call check_views,$(VIEWS_DIR)/$(DESIGN)_abstract.lef,$(VIEWS_CASES)/covered_notch.log)) > /dev/null; then \
+	  echo "views: the covered notch went unnoticed"; exit 1; \
+	fi
+	@grep -q 'FAULT obstruction on M[0-9] .* reaches into the notch' $(VIEWS_CASES)/covered_notch.log
+	@echo "views: the covered notch was caught"
