@@ -58,7 +58,7 @@ synth: $(SYNTH_NETLIST)
 
 # Sign-off
 function:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BLOCK)/signoff/function
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BLOCK)/signoff/function
 
 early: $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_NETLIST))
 	signoff run $(CONFIG) -j $(THREADS) --early $< --out $(BLOCK)/signoff/early
@@ -68,8 +68,12 @@ $(PRE_ECO)/parasitics/SS.spef $(PRE_ECO)/parasitics/FF.spef: $(FINAL_DEF) $(FINA
 	signoff run $(CONFIG) -j $(THREADS) -D layout=6_final --only parasitics --out $(PRE_ECO)
 
 # Add SIGNOFF_FLAGS=--record to renew runs/signoff.csv
+# The project's own checks run on the same layout after the command, whatever its verdict
 signoff: $(SYNTH_NETLIST) $(SIGNED_DEF) $(SIGNED_GDS)
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BLOCK)/signoff/full
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BLOCK)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks layout-check || status=1; \
+	exit $$status
 
 # Continuous integration
 ci-function: function

@@ -7,13 +7,13 @@ CHECK_ENV := FLOW_DIR=flow DESIGN=$(DESIGN)
 CHECK_SDC ?= constraints/func.sdc
 
 # Latest layout and netlist: the furthest stage that exists, else the placed one
-CHECK_DEF ?= $(firstword $(wildcard $(BLOCK)/6_final.def $(BLOCK)/5_2_route.def $(BLOCK)/5_1_grt.def \
+CHECK_DEF ?= $(firstword $(wildcard $(BLOCK)/7_eco.def $(BLOCK)/6_final.def $(BLOCK)/5_2_route.def $(BLOCK)/5_1_grt.def \
   $(BLOCK)/4_cts.def) $(PLACED_DEF))
-CHECK_NETLIST ?= $(firstword $(wildcard $(BLOCK)/6_final.v) $(PLACED_NETLIST))
+CHECK_NETLIST ?= $(firstword $(wildcard $(BLOCK)/7_eco.v $(BLOCK)/6_final.v) $(PLACED_NETLIST))
 
 # Extracted parasitics from the last sign-off run, which serve the final layout alone
 SIGNOFF_PARASITICS := $(BLOCK)/signoff/full/parasitics
-CHECK_PARASITICS ?= $(if $(filter %/6_final.def,$(CHECK_DEF)),$(if $(wildcard $(SIGNOFF_PARASITICS)/SS.spef),$(SIGNOFF_PARASITICS)))
+CHECK_PARASITICS ?= $(if $(filter %/7_eco.def,$(CHECK_DEF)),$(if $(wildcard $(SIGNOFF_PARASITICS)/SS.spef),$(SIGNOFF_PARASITICS)))
 
 # Run an OpenROAD check with its log in its own folder, and print all but the tool's notes
 run_check = mkdir -p $(CHECK_OUT)/$(1) && $(CHECK_ENV) $(2) $(OPENROAD) -no_init -no_splash -exit checks/$(1).tcl \

@@ -619,6 +619,39 @@ module discriminator_tb;
     end
   endtask
 
+  // Send beats at the given cycle offsets from the first, without telling the model
+  task automatic send_spaced(beat_t beat [$], int offset [$], output longint capture [$]);
+    capture.delete();
+    foreach (beat[i]) begin
+      if (i > 0)
+        stream_idle(offset[i] - offset[i - 1] - 1);
+      @(negedge clk);
+      s_axis_tvalid = 1;
+      s_axis_tdata = beat[i].data;
+      s_axis_tuser = 4'(beat[i].tuser);
+      s_axis_tlast = beat[i].tlast;
+      capture.push_back(cycle + 1);
+    end
+  endtask
+
+  // Give the model the first `taken` beats as strides and drop the rest. Queued strides
+  // wait behind faster beats, so `exempt` keeps their latency out of the bound.
+  task automatic give_model(beat_t beat [$], longint capture [$], int taken, bit exempt);
+    foreach (beat[i])
+      if (i < taken) begin
+        if (model.beat(beat[i].data, beat[i].tuser, beat[i].tlast)) begin
+          capture_cycle[model.history[$].number] = capture[i];
+          if (exempt)
+            latency_exempt[model.history[$].number] = 1;
+        end
+      end
+      else begin
+        if (beat[i].tlast)
+          latency_exempt[model.history[$].number] = 1;
+        model.drop(beat[i].tlast);
+      end
+  endtask
+
   // Give the model a burst once DROPPED has told how many beats were lost
   task automatic account_burst(beat_t beat [$], longint capture [$], int lost, string what);
     int taken;
@@ -627,16 +660,7 @@ module discriminator_tb;
     if (taken < 2 || lost < 1)
       fail($sformatf("%s: %0d beats taken from a burst of %0d, expected two or more and at least one drop",
                      what, taken, beat.size()));
-    foreach (beat[i])
-      if (i < taken) begin
-        if (model.beat(beat[i].data, beat[i].tuser, beat[i].tlast))
-          capture_cycle[model.history[$].number] = capture[i];
-      end
-      else begin
-        if (beat[i].tlast)
-          latency_exempt[model.history[$].number] = 1;
-        model.drop(beat[i].tlast);
-      end
+    give_model(beat, capture, taken, 0);
   endtask
 
   //--------------------------------------------------------------------------
@@ -698,8 +722,28 @@ module discriminator_tb;
   localparam int READ_ABANDONED = 1;
   localparam int READ_REFUSED = 2;
 
+  // The ring side sees a core reset from the third ring edge after rst_n falls, so a request
+  // whose check word is sampled more than two ring periods after the fall must be refused
+  function automatic bit refusal_due(real reset_ns, real check_ns);
+    return check_ns - reset_ns > 2.0 * ring_period_ns;
+  endfunction
+
+  // Check whether a READ_ENTRY that met a core reset was refused when due, then sort it
+  function automatic int read_outcome(fetch_t response, logic [29:0] candidate [$], logic [29:0] previous,
+                                      bit refused_due, string what);
+    int outcome;
+    outcome = read_sort(response, candidate, previous, what);
+    if (refused_due && outcome != READ_REFUSED)
+      fail($sformatf("%s: check word sampled after the ring side saw the core reset, but the read was not refused",
+                     what));
+    if (!refused_due && outcome == READ_REFUSED)
+      fail($sformatf("%s: check word sampled before the ring side saw the core reset, but the read was refused",
+                     what));
+    return outcome;
+  endfunction
+
   // Sort a READ_ENTRY that met a core reset into completed, abandoned or refused
-  function automatic int read_outcome(fetch_t response, logic [29:0] candidate [$], logic [29:0] previous, string what);
+  function automatic int read_sort(fetch_t response, logic [29:0] candidate [$], logic [29:0] previous, string what);
     logic [14:0] valid_only;
     valid_only = 15'd1 << STATUS_RETURN_VALID;
     if (response.status == valid_only) begin
@@ -771,7 +815,7 @@ module discriminator_tb;
     // The read ends before the core reset is over
     #(80ns);
     ring_fetch(response);
-    outcome = read_outcome(response, candidate, previous, "read in flight");
+    outcome = read_outcome(response, candidate, previous, refusal_due(reset_ns, check_ns), "read in flight");
     $display("core_reset: read in flight was %s", outcome == READ_COMPLETED ? "completed" :
              outcome == READ_ABANDONED ? "abandoned" : "refused");
     valid_bit = response.status & (15'd1 << STATUS_RETURN_VALID);
@@ -821,7 +865,7 @@ module discriminator_tb;
 
     // Core resets at several points of a READ_ENTRY's crossing
     $display("core_reset: resets across a READ_ENTRY's crossing");
-    offset = '{-25.0, -15.0, -11.0, -8.0, -4.0, -1.0, 2.0, 6.0};
+    offset = '{-25.0, -21.0, -19.0, -15.0, -11.0, -8.0, -4.0, -1.0, 2.0, 6.0};
     outcomes = '{0, 0, 0};
     foreach (offset[i]) begin
       read_entry(9, previous);
@@ -834,7 +878,8 @@ module discriminator_tb;
       core_reset_flush(reset_cycle, "read reset");
       #(80ns);
       ring_fetch(response);
-      outcome = read_outcome(response, candidate, previous, $sformatf("reset %0.1f ns from the check word", offset[i]));
+      outcome = read_outcome(response, candidate, previous, refusal_due(check_ns + offset[i], check_ns),
+                             $sformatf("reset %0.1f ns from the check word", offset[i]));
       outcomes[outcome]++;
       #(40ns);
       @(negedge clk);
@@ -964,6 +1009,7 @@ module discriminator_tb;
     logic [29:0] first_value;
     logic [29:0] second_value;
     fetch_t response;
+    int refusals;
 
     $display("frames: loading strides 0 and 1");
     for (int s = 0; s < 2; s++) begin
@@ -1051,6 +1097,38 @@ module discriminator_tb;
     ring_request(ring_frame::seal(words), response);
     expect_status(response, 15'd1 << STATUS_RETURN_VALID, "WRITE_ROW with unused address bits set");
 
+    // The select field of other requests is ignored, and no request with it set writes a macro row
+    $display("frames: select field set on requests other than WRITE_ROW");
+    for (int select = 1; select < 8; select++) begin
+      words = ring_frame::read_entry(0, select);
+      words.pop_back();
+      words[0][7:5] = 3'(select);
+      ring_request(ring_frame::seal(words), response);
+      expect_status(response, 15'd1 << STATUS_RETURN_VALID, $sformatf("READ_ENTRY with select %0d", select));
+      if (response.data != model.read_entry(select))
+        fail($sformatf("READ_ENTRY %0d with select %0d returned %h, model %h", select, select, response.data,
+                       model.read_entry(select)));
+      words = ring_frame::write_entry(0, 8 + select, 30'(select * 1001));
+      words.pop_back();
+      words[0][7:5] = 3'(select);
+      ring_request(ring_frame::seal(words), response);
+      expect_status(response, 15'd1 << STATUS_RETURN_VALID, $sformatf("WRITE_ENTRY with select %0d", select));
+      model.write_entry(8 + select, select * 1001);
+      words = ring_frame::read_reg(0, REGISTER_STATUS);
+      words.pop_back();
+      words[0][7:5] = 3'(select);
+      ring_request(ring_frame::seal(words), response);
+      expect_status(response, 15'd1 << STATUS_RETURN_VALID, $sformatf("READ_REG with select %0d", select));
+      if (response.data != '0)
+        fail($sformatf("STATUS read with select %0d returned %h, expected 0", select, response.data));
+      words = ring_frame::write_reg(0, REGISTER_DROPPED, 30'd0);
+      words.pop_back();
+      words[0][7:5] = 3'(select);
+      ring_request(ring_frame::seal(words), response);
+      expect_status(response, 15'd1 << STATUS_RETURN_VALID, $sformatf("WRITE_REG with select %0d", select));
+    end
+    check_entries("after requests with a select field");
+
     // Frames for other slices pass through untouched
     $display("frames: frames for other slices and NOP");
     read_register(REGISTER_DROPPED, first_value);
@@ -1109,6 +1187,61 @@ module discriminator_tb;
       fail($sformatf("read behind a pending read: return %h, expected the first read's %h", response.data, first_value));
     ring_fetch(response);
     expect_status(response, 15'd1 << STATUS_RETURN_VALID, "after the refused read");
+
+    // A request stays pending until its acknowledge has fallen too. For each gap, a FETCH
+    // shows whether the first read is pending on the edge where the second header lands.
+    $display("frames: request header against the end of a pending request");
+    refusals = 0;
+    for (int gap = 1; gap <= 6; gap++) begin
+      bit pending_seen;
+      bit refused;
+      ring_settle();
+      fetch_responses.delete();
+      ring_send(ring_frame::read_entry(0, 3));
+      repeat (gap - 1)
+        ring_tx.push_back({1'b0, 15'($urandom)});
+      ring_send(ring_frame::fetch(0));
+      while (fetch_responses.size() == 0)
+        @(negedge ring_clk);
+      response = fetch_responses.pop_front();
+      pending_seen = response.status[STATUS_PENDING];
+      ring_fetch(response);
+      while (response.status[STATUS_PENDING])
+        ring_fetch(response);
+      ring_settle();
+      ring_send(ring_frame::read_entry(0, 3));
+      repeat (gap)
+        ring_tx.push_back({1'b0, 15'($urandom)});
+      ring_send(ring_frame::read_entry(0, 12));
+      ring_drain();
+
+      // Keep a refusal that an earlier poll returned and cleared
+      refused = 0;
+      do begin
+        ring_fetch(response);
+        refused |= response.status[STATUS_REFUSED];
+      end while (response.status[STATUS_PENDING]);
+      response.status[STATUS_REFUSED] = refused;
+      $display("frames: %0d idle words between the reads, first read %s pending there, second read %s", gap,
+               pending_seen ? string'("still") : string'("no longer"),
+               refused ? string'("refused") : string'("executed"));
+      if (refused != pending_seen)
+        fail($sformatf("second read %0d idle words behind the first: %s, while FETCH saw the first %s", gap,
+                       refused ? string'("refused") : string'("executed"),
+                       pending_seen ? string'("pending") : string'("complete")));
+      if (refused && (response.status != ((15'd1 << STATUS_REFUSED) | (15'd1 << STATUS_RETURN_VALID)) ||
+                      response.data != first_value))
+        fail($sformatf("refused read %0d idle words behind: status %b, return %h, expected the first read's %h",
+                       gap, response.status[5:0], response.data, first_value));
+      if (!refused && (response.status != (15'd1 << STATUS_RETURN_VALID) || response.data != second_value))
+        fail($sformatf("read %0d idle words behind: status %b, return %h, expected entry 12's %h", gap,
+                       response.status[5:0], response.data, second_value));
+      refusals += refused;
+    end
+    if (refusals == 0 || refusals == 6)
+      fail("gaps from 1 to 6 idle words did not reach the end of a pending request");
+    ring_fetch(response);
+    expect_status(response, 15'd1 << STATUS_RETURN_VALID, "after the reads against the end of a request");
 
     // Registers at other addresses
     expect_register(5, 30'h3FFF_FFFF, 30'd0, "register 5");
@@ -1232,6 +1365,9 @@ module discriminator_tb;
     logic [29:0] dropped;
     logic [29:0] dropped_before;
     int discards;
+    int offset [$];
+    int lost;
+    int marks;
 
     $display("overrun: loading strides 0 to 3");
     for (int s = 0; s < 4; s++) begin
@@ -1288,6 +1424,53 @@ module discriminator_tb;
     strides = '{2, 3};
     send_window(strides, 32767, STRIDE_CYCLES, 1);
     drain_decisions("window with a burst");
+
+    // Strides that wait in either buffer entry keep their own tags
+    $display("overrun: pairs of beats one cycle apart, the second waiting in each buffer entry");
+    strides = '{0, 1, 2, 3, 1, 2, 3};
+    foreach (strides[i]) begin
+      beat.data = stimulus::random_data(32767);
+      beat.tuser = strides[i];
+      beat.tlast = i == strides.size() - 1;
+      send_beat(beat);
+
+      // Send stride 2 on the cycle after stride 1, then leave both entries time to empty
+      if (strides[i] != 1)
+        stream_idle(2 * STRIDE_CYCLES - 1);
+    end
+    drain_decisions("window with pairs");
+
+    // Drop a final beat around the cycle in which the waiting stride enters the lanes, so that
+    // the mark reaches it in the buffer, on its way to the lanes or in the lanes
+    $display("overrun: final beat dropped around the start of the waiting stride");
+    marks = 0;
+    for (int spacing = 30; spacing <= 37; spacing++) begin
+      burst.delete();
+      for (int s = 0; s < 3; s++) begin
+        beat.data = stimulus::random_data(32767);
+        beat.tuser = s;
+        beat.tlast = s == 2;
+        burst.push_back(beat);
+      end
+      offset = '{0, 1, spacing};
+      dropped_before = dropped;
+      deferred = 1;
+      send_spaced(burst, offset, capture);
+      stream_idle(150);
+      read_register(REGISTER_DROPPED, dropped);
+      lost = int'(dropped - dropped_before);
+      $display("overrun: final beat %0d cycles after the first, %s", spacing,
+               lost == 0 ? string'("taken") : string'("dropped"));
+      if (lost > 1)
+        fail($sformatf("final beat %0d cycles after the first: %0d beats dropped, expected at most 1", spacing, lost));
+      give_model(burst, capture, 3 - lost, 1);
+      deferred = 0;
+      compare_words();
+      drain_decisions("final beat against the start of a stride");
+      marks += lost;
+    end
+    if (marks == 0 || marks == 8)
+      fail("final beats 30 to 37 cycles behind did not reach the start of the waiting stride");
 
     // DROPPED saturates
     $display("overrun: 65600 beats between windows");
