@@ -472,35 +472,41 @@ is therefore made 8 um deep (estimate).
      - 80
 
 The north arm is kept at 80 um or more so that the weight columns keep some
-room beside the strip. At the area estimated below (25,040 um2 for the L) and
-these arms, the notch can be at most about 29% of the bounding box. The notch
-may lie between 27% and 33% of the bounding box. The outline is solved at 30%
-first and the notch is lowered in steps of 0.5% until the arms fit. Of the two
-boxes that give the area, the one closer to a square is taken. If the first
-synthesis gives more area, the notch can grow back toward 30%.
+room beside the strip. The notch may lie between 27% and 33% of the bounding
+box. The outline is solved at 30% first and the notch is lowered until the
+arms fit, but never below 27%.
+
+The outline was frozen at RTL freeze (commit ``c64391c``) from the frozen
+netlist. Its standard cells take 4,114 um2 after scan, and with the macros'
+7,022 um2 a starting utilization of 54% asks for an L of 20,624 um2. With arms
+of 80.03 um and 94.23 um, an L that small leaves a notch of only about 21.5% of
+the bounding box, which is less than the demodulator needs. The outline is
+therefore the smallest L with these arms and a 27% notch, and the starting
+utilization is 46.4%. This miss is listed as an open item in the sign-off's
+pending list.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - First outline (estimate)
+   * - Frozen outline
      - Size
    * - Bounding box, east-west by north-south
-     - about 185 x 189 um
+     - 167.40 x 197.10 um
    * - Notch
-     - about 105 x 95 um, 28.5% of the bounding box
+     - 87.372 x 102.870 um, 27.2% of the bounding box
    * - Area of the L
-     - about 25,030 um2, 54.0% utilization
+     - 24,007 um2, 46.4% starting utilization
    * - Inner corner
-     - (80, 94.23) um from the south-west corner
+     - (80.03, 94.23) um from the south-west corner
 
 Placement
 ~~~~~~~~~
 
 ::
 
-          0                                       80                                     185 um
-     189  +----------------------------------------+
+          0                                       80                                    167.4 um
+   197.1  +----------------------------------------+
           |  +------+    +--------+    +------+   s|
           |  |A wide| ch |B narrow| ch |B wide|   t|
           |  | (MY) | A  |  (MY)  | B  | (R0) |   r|      notch (demodulator)

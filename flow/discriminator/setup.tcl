@@ -48,9 +48,9 @@ set notch_share 0.30
 set notch_share_range {0.27 0.33}
 set arm_min 80.0
 
-# Size the outline from this cell area after scan, or from the netlist's while it is empty. Give it a
-# value at RTL freeze, so that the outline never changes after.
-set sizing_cell_area ""
+# Size the outline from this cell area after scan, or from the netlist's while it is empty. It holds
+# the frozen netlist's area from RTL freeze on, so the outline never changes after.
+set sizing_cell_area 4114
 
 # Macro keep-outs and core margin
 set core_margin 0.54
