@@ -137,9 +137,11 @@ stated outcome, and low when it breaks a rule in a corner case.
      - high
      - Two plain flip-flops follow each reset synchronizer, so assertion also
        follows a clock edge and the whole reset tree is timed.
-     - ``core_reset``, with a reset during loading and the SRAM contents
-       checked through the next window's decisions, and the reset tree timed
-       with the rest of the design
+     - Sign-off timing (run 07): every path from the reset pipeline's last
+       flip-flop is an ordinary timed path (worst setup slack 247 ps at SS),
+       and no path leads from it to an SRAM pin without a register between.
+       ``core_reset`` checks the SRAM contents through the decisions after
+       each reset.
    * - S3. A window broken by a core reset gives wrong decisions
      - After a core reset in mid-window, the remaining strides of that window
        started new sums and gave valid but wrong decisions.

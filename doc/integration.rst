@@ -139,7 +139,8 @@ chain 7 among the chains on ``ring_clk``.
 In ``shift``, hold ``scan_en`` and ``scan_mode`` at 1 and both resets high, and
 run both clocks at 100 MHz. Each ``scan_out`` is ANDed with ``scan_en``. It is
 0 in ``func``, and a joined chain passes nothing between slices in normal
-operation. With ``scan_mode`` at 1 the reset ports act directly on the logic.
+operation. Hold every ``scan_in`` at 0 in ``func``, as the block's constraints
+assume. With ``scan_mode`` at 1 the reset ports act directly on the logic.
 Shifting leaves the SRAMs untouched.
 
 Clocks and resets
@@ -153,7 +154,10 @@ Each clock enters at its pin near the middle of the south edge.
 
 ``rst_n`` and ``ring_rst_n`` are active low. You may assert them at any time,
 independently of each other and in any slice, because each slice synchronizes
-them itself. Hold each low for at least 80 ns with both clocks running. A core
+them itself. Hold each low for at least 80 ns with both clocks running. After a
+core reset the core waits 63 ``clk`` cycles before it accepts a ring request, so
+that the ring side has seen the reset first. This holds for a ``ring_clk`` of
+about 80 MHz or more. A core
 reset refuses ring requests to its slice, and a ring reset cuts the frames that
 pass its slice. The Readout discriminator interface, section Resets, gives
 each outcome.
@@ -169,8 +173,8 @@ The IR-drop limit is shared between the levels, because their drops add. The
 block keeps its static drop, from its M9 pins to its cells, within 3% of the
 supply on each rail. The drop of the chip's grid up to those pins comes on top.
 Allot the block its share of the chip's limit and hold your grid to the rest.
-The block's measured drop and power, including 21 mW for its six SRAM macros,
-are in its run records.
+The block's measured drop and power are in its run records. The sign-off adds
+4 mW for each 256x128 macro and 2.5 mW for each 256x64 macro, 21 mW in all.
 
 Hand-off views
 --------------
@@ -182,18 +186,32 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - The full layout, merged with the standard cells and the SRAM macros
+     - ``discriminator.gds``, the layout merged with the standard cells. The
+       SRAM macros have no layout in the kit and stay black boxes with their
+       abstracts' pins, so you merge their layout at chip level.
    * - LEF abstract
-     - Bounding box, pins, M9 supply pins, and obstructions over the L only,
-       leaving the notch free
+     - ``discriminator.lef``, the bounding box, the pins, the M9 supply pins
+       and obstructions on M1 to M9 over the L only, leaving the notch free
    * - Liberty
-     - One file for each timing corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - ``discriminator_SS.lib``, ``discriminator_TT.lib`` and
+       ``discriminator_FF.lib``, each written with its corner alone
    * - Netlist
-     - The final netlist after scan insertion and layout
+     - ``discriminator.v``, the final netlist after scan insertion, layout and
+       the ECO
    * - SPEF
-     - One file for each corner, maximum RC with SS and minimum RC with FF
+     - ``discriminator_SS.spef``, ``discriminator_TT.spef`` and
+       ``discriminator_FF.spef``. The kit has one set of extraction rules, so
+       the three hold the same values.
    * - SDC
-     - One constraint set for each mode, ``func`` and ``shift``
+     - ``discriminator_func.sdc`` and ``discriminator_shift.sdc``, one
+       resolved constraint set for each mode
+
+``make views`` writes them to ``build/discriminator/handoff/``. The Liberty
+models include the block's own 5% OCV and the SRAMs' 10% derate, so do not
+derate the block's arcs again at chip level. The technology LEF has no overlap
+layer, so a chip-level placer sees only the bounding box and takes the
+demodulator in the notch as an overlap. Place the demodulator with that
+overlap allowed, or check the notch with the abstract's obstructions.
 
 The SRAM macros have typical-only timing views, which the block derates by 10%.
 Liberty arcs that pass an SRAM therefore rest on an estimate.

@@ -1,0 +1,98 @@
+Runs
+====
+
+Each row is one run that decided something. Setup is at SS and hold at FF, in
+ps. Runs 01 to 03 give the flow's own timer, and runs 04 to 07 the sign-off
+command's, on extracted parasitics. Area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01
+     - ``dceefee``
+     - synthesis
+     - +4 (estimate)
+     - 0
+     -
+     -
+     -
+     - 3,707
+     - ``01_trial_synthesis.rst``
+   * - 02
+     - ``dceefee``
+     - detailed placement
+     - +33.8
+     - 0
+     -
+     - 0.0995 (placement)
+     -
+     - 4,294
+     - ``02_first_placement.rst``
+   * - 03
+     - ``e8b547a``
+     - GDS
+     - +23.9
+     - 0
+     - +4.6
+     - 0
+     - 0 (router)
+     - 4,416
+     - ``03_clock_tree_and_routing.rst``
+   * - 04
+     - ``b7dae2e``
+     - full sign-off
+     - +30.6
+     - 0
+     - -0.58
+     - 0
+     - 0
+     - 4,407
+     - ``04_first_signoff.rst``
+   * - 05
+     - ``3a5e19a``
+     - ECO, full sign-off
+     - +30.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 4,407
+     - ``04_first_signoff.rst``
+   * - 06
+     - ``89a9f27``
+     - full sign-off, PASS
+     - +30.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 4,407
+     - ``05_signoff_pass.rst``
+   * - 07
+     - ``1e05701``
+     - clean rebuild at RTL freeze, PASS
+     - +30.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 4,407
+     - ``05_signoff_pass.rst``
+
+The RTL is frozen at ``c64391c`` and the outline at ``1e05701``. Later RTL
+changes need a reason from a report, a review or a failing test.
+
+``signoff.csv`` holds the main figures of run 07, which the sign-off's record
+check compares with each later run. ``discriminator_placed.png`` and
+``discriminator_routed.png`` show the placed layout and the layout after the
+ECO.
