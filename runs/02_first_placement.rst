@@ -23,7 +23,28 @@ demodulator needs. The flow therefore keeps the arms and the smallest notch
    floorplan: box 167.400 x 197.100 um, notch 87.372 x 102.870 um (27.2%), L 24007 um2, utilization 46.4%
    floorplan: file fence 17.60 x 56.43 um at (61.88 29.16), 2824 cells of 447 um2, 6.3% of 15791 um2 of rows
 
-The miss stands in ``signoff/pending`` as ``floorplan_utilization`` and the
+Three arrangements of the six macros were worked through for a smaller L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Arms (um)
+     - Notch at 54%
+   * - Matrix banks in the east arm, weights in the north arm (built)
+     - 80.03 and 94.23
+     - about 21.5%
+   * - North arm cut to what its macros and strip need
+     - 76.24 and 94.23
+     - about 23.3%
+   * - All six macros in the north arm, so the east arm can be 80 um
+     - at least 107.6 and 80
+     - about 17%
+
+An upright 84 um macro fits only in the north arm above the east arm or in an
+east arm of at least 94 um, and the five macro columns do not fit side by side
+in an 80 um arm. No arrangement reaches 54% with a notch of 27% or more, so
+the miss stands in ``signoff/pending`` as ``floorplan_utilization`` and the
 floorplan check reports it as pending.
 
 Placed timing
