@@ -2,58 +2,11 @@
 
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 
-set failures 0
-set pending_count 0
 set selected [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "outline utilization keepouts pins macros fence scan layers"}]
 
-# Read the project's own pending rows, whose keys have no colon
-proc read_pending {path} {
-  set rows [dict create]
-  if {![file exists $path]} {
-    return $rows
-  }
-  set handle [open $path]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^([^\s:#]+)\s+(.*\S)} $line -> key reason]} {
-      dict set rows $key $reason
-    }
-  }
-  close $handle
-  return $rows
-}
-set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
-set pending [read_pending $pending_file]
+# Judge each result against the project's own pending rows
+source [file join [file dirname [info script]] pending.tcl]
 puts "check: [dict size $pending] own pending rows in $pending_file"
-
-# Return the reason of the pending row that covers a key, or an empty string
-proc pending_reason {key} {
-  global pending
-  dict for {pattern reason} $pending {
-    if {[string match $pattern $key]} {
-      return $reason
-    }
-  }
-  return ""
-}
-
-# Record one result under its key. A miss whose key is pending is reported and not counted. A pending
-# row over an item that passes fails, since the row must then be removed.
-proc judge {key passed item detail} {
-  global failures pending_count
-  set reason [pending_reason $key]
-  if {$passed && $reason eq ""} {
-    puts "check: PASS $item: $detail"
-  } elseif {$passed} {
-    puts "check: FAIL $item: $detail, yet pending row $key stands"
-    incr failures
-  } elseif {$reason ne ""} {
-    puts "check: PENDING $item: $detail ($key: $reason)"
-    incr pending_count
-  } else {
-    puts "check: FAIL $item: $detail"
-    incr failures
-  }
-}
 
 # Is a group of checks selected
 proc wanted {group} {
