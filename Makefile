@@ -56,6 +56,17 @@ sim: bench
 
 synth: $(SYNTH_NETLIST)
 
+# Hand-computed cases of the reference model
+MODEL_TEST_DIR := $(BLOCK)/model_test
+.PHONY: model-test
+model-test:
+	@echo "model-test: building"
+	@mkdir -p $(MODEL_TEST_DIR)
+	@verilator --binary --timing -Wno-fatal --top-module discriminator_model_test --Mdir $(MODEL_TEST_DIR) \
+	    -o model_test tb/discriminator_model.sv tb/ring_frames.sv tb/discriminator_model_test.sv \
+	    > $(MODEL_TEST_DIR)/build.log 2>&1 || { tail -20 $(MODEL_TEST_DIR)/build.log; exit 1; }
+	@$(MODEL_TEST_DIR)/model_test
+
 # Sign-off
 function:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BLOCK)/signoff/function
@@ -87,7 +98,7 @@ ci-early: $(PLACED_DEF)
 
 ci-check: layout-check layout-check-case
 
-CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults
+CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults
 
 ci:
 	@passed=0; failed=0; \

@@ -1,6 +1,6 @@
 // Reference model hand-computed cases
 
-module discriminator_model_check;
+module discriminator_model_test;
 
   import discriminator_model_pkg::*;
   import ring_frames_pkg::*;
@@ -55,7 +55,7 @@ module discriminator_model_check;
     model = new();
 
     // Rounding at bit 10
-    $display("model check: rounding, operands, ties and band edges");
+    $display("model test: rounding, operands, ties and band edges");
     for (int r = 0; r < 6; r++)
       set_matrix(0, r, r, 1);
     set_matrix(0, 6, 6, 2047);
@@ -112,7 +112,7 @@ module discriminator_model_check;
     expect_value("dropped count", model.dropped, 1);
 
     // Saturation at both ends
-    $display("model check: saturation");
+    $display("model test: saturation");
     for (int r = 0; r < 16; r++)
       for (int c = 0; c < 16; c++) begin
         set_matrix(1, r, c, 2047);
@@ -143,14 +143,14 @@ module discriminator_model_check;
     expect_value("operand at negative limit", operand(model.accumulator[15]), -8192);
 
     // Dropped final beat marks the youngest stride
-    $display("model check: dropped final beat");
+    $display("model test: dropped final beat");
     model.drop(1);
     expect_value("marked final", model.expected[$].final_stride, 1);
     expect_value("window closed", model.in_window, 0);
     expect_value("overrun", model.overrun, 1);
 
     // Frame example of the interface: READ_ENTRY of entry 5 in slice 2
-    $display("model check: ring frame");
+    $display("model test: ring frame");
     begin
       frame_t words;
       words = ring_frame::read_entry(2, 5);
@@ -161,9 +161,9 @@ module discriminator_model_check;
     end
 
     if (failures == 0)
-      $display("MODEL CHECK PASS");
+      $display("MODEL TEST PASS");
     else
-      $error("MODEL CHECK FAIL: %0d mismatches", failures);
+      $error("MODEL TEST FAIL: %0d mismatches", failures);
     $finish;
   end
 
