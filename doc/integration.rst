@@ -173,6 +173,9 @@ The IR-drop limit is shared between the levels, because their drops add. The
 block keeps its static drop, from its M9 pins to its cells, within 3% of the
 supply on each rail. The drop of the chip's grid up to those pins comes on top.
 Allot the block its share of the chip's limit and hold your grid to the rest.
+Sign-off feeds the block at every one of its M9 pins and measures 0.77% of
+drop at the workload (run 07 in the run records), which leaves 2.2% of a 3%
+chip limit to your grid up to those pins.
 The block's measured drop and power are in its run records. The sign-off adds
 4 mW for each 256x128 macro and 2.5 mW for each 256x64 macro, 21 mW in all.
 

@@ -92,7 +92,7 @@ command's, on extracted parasitics. Area is the standard-cell area.
 The RTL is frozen at ``c64391c`` and the outline at ``1e05701``. Later RTL
 changes need a reason from a report, a review or a failing test.
 
-``signoff.csv`` holds the main figures of run 07, which the sign-off's record
+``signoff.csv`` holds the main figures of run 07, as the sign-off command's ``--record`` wrote them, which the sign-off's record
 check compares with each later run. ``discriminator_placed.png`` and
 ``discriminator_routed.png`` show the placed layout and the layout after the
 ECO.
