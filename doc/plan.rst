@@ -217,8 +217,11 @@ checks in the testbench:
 - Scoring of tone t waits until entry min(2t + 3, 15) of the same stride has been
   written. The write-back runs in row order, and the operand addresses of the
   band-edge tones are clamped to 0 to 15, never wrapped.
-- The write-back of entry r for stride n + 1 waits until stride n has issued
-  its last read of entry r.
+- The write-back of entry r for stride n + 1 comes only after stride n has
+  issued its last read of entry r. At L = 8 the schedule keeps at least 23
+  cycles between the two, so the RTL has no stall for it, and an assertion
+  holds the order. A change to the schedule must keep that margin or add the
+  stall.
 
 The steady-state load at L = 8 is shown below. A pipeline stage added to the
 scoring path or the write-back must be checked against this schedule.

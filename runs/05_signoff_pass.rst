@@ -122,3 +122,11 @@ the project's view check. They were not read by a chip-level flow. The SRAMs'
 timing views are typical only, so every SRAM path is derated by 10% and its
 figures are estimates. Scan is checked by the shift simulation only, not by
 capture patterns.
+
+One mutant survives the bench: ``reset_history[1]`` of the ring agent stuck
+at 1. It shortens the time that the ring side gives a late acknowledge after a
+core reset, and a sweep of the core reset across a file read's crossing in
+0.25 ns steps (280 points) gave the same outcome as the design at every point,
+because the last acknowledge that the core can raise reaches the ring side one
+ring edge before the mutant would abandon the request.
+The mutant bars pass without it.
