@@ -26,6 +26,12 @@ signed-off block.
    PASS  drc          3 of 3 items passed, 609 s
    SIGNOFF PASS discriminator: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Run 08 repeated the whole sign-off at commit ``86ec17d``, after the last
+changes to the checks, the make targets and the documents. The layout was not
+rebuilt, since none of its inputs had changed. It gave SIGNOFF PASS with the
+same figures, and its record check found every figure within 2% of
+``runs/signoff.csv``.
+
 Antenna is not applicable because the ASAP7 technology LEF has no antenna
 rules. The record check compared nothing in run 07 because that run wrote
 ``runs/signoff.csv`` (``--record``); the file came out unchanged from run 05.

@@ -88,6 +88,16 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      - 4,407
      - ``05_signoff_pass.rst``
+   * - 08
+     - ``86ec17d``
+     - full sign-off, PASS, record check met
+     - +30.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 4,407
+     - ``05_signoff_pass.rst``
 
 The RTL is frozen at ``c64391c`` and the outline at ``1e05701``. Later RTL
 changes need a reason from a report, a review or a failing test.
