@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                       # twice the planned 50,000 placed cells
+cells = 53000                        # twice the 26,500 placed cells of the frozen RTL at eight MAC lanes
 
 [limits]
 ir_drop_pct = 3.0                    # static drop per rail
@@ -83,3 +83,9 @@ max = 256
 figure = "latency_beyond_stride"
 value = "bench_max_decision_latency_cycles - 256 / bench_mac_lanes"
 max = 56
+
+# Outline: an L of 54% starting utilization, (4,114 um2 of cells after scan + 7,022 um2 of SRAM) / 0.54,
+# whose notch is about 30% of the bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 29500
