@@ -45,6 +45,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
 -include checks/checks.mk
+-include checks/slots.mk
 
 # The placement stage writes its DEF and netlist beside its database
 $(PLACED_DEF) $(PLACED_NETLIST): $(BLOCK)/3_place.odb ;
@@ -83,7 +84,7 @@ $(PRE_ECO)/parasitics/SS.spef $(PRE_ECO)/parasitics/FF.spef: $(FINAL_DEF) $(FINA
 signoff: $(SYNTH_NETLIST) $(SIGNED_DEF) $(SIGNED_GDS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BLOCK)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks layout-check || status=1; \
+	$(MAKE) --no-print-directory own-checks layout-check twelve-slots twelve-slots-case || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -98,7 +99,8 @@ ci-early: $(PLACED_DEF)
 
 ci-check: layout-check layout-check-case
 
-CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults
+CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
+  twelve-slots twelve-slots-case
 
 ci:
 	@passed=0; failed=0; \
