@@ -514,6 +514,42 @@ side starts a request only from idle.
    * - READ_REG
      - Returns the register's value zero-extended to 30 bits.
 
+Bridge clocks
+~~~~~~~~~~~~~
+
+A request and its acknowledge cross between ``clk`` and ``ring_clk``. The two
+clocks come from separate sources and have no phase relation, so an edge of
+either clock can fall anywhere within a cycle of the other. The outcomes on this
+page hold at every such phase, at the frequencies in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - Bridge
+   * - ``func``
+     - 1.0 GHz
+     - 100 MHz
+     - Carries requests at any phase between the clocks
+   * - ``shift``
+     - 100 MHz
+     - 100 MHz
+     - Carries no request, because ``scan_en`` and ``scan_mode`` are 1 and
+       both resets are held inactive
+
+No other frequency is specified for either clock. A slower ``clk`` in ``func``,
+for example during bring-up, is outside this specification, and the outcomes of
+a core reset under Request in flight need not hold there.
+
+At these frequencies the core enters reset within 3 ns of the fall of
+``rst_n``, while the ring side sees the core reset only from the third
+``ring_clk`` edge after the fall. An acknowledge that the core raised before it
+entered reset therefore reaches the ring side by that edge, and the request
+completes as described under Request in flight.
+
 FETCH
 ~~~~~
 
@@ -747,9 +783,9 @@ Request in flight
 ~~~~~~~~~~~~~~~~~
 
 A request crosses the bridge in four phases. The table gives the outcome of each
-reset alone in each phase. In all cases an SRAM row or file entry is written
-whole or not at all, because each request is one write in one cycle and reset
-assertion follows a clock edge.
+reset alone in each phase, at the clock relations given under Bridge clocks. In
+all cases an SRAM row or file entry is written whole or not at all, because each
+request is one write in one cycle and reset assertion follows a clock edge.
 
 .. list-table::
    :header-rows: 1
