@@ -135,8 +135,15 @@ if {[wanted outline]} {
   judge floorplan_notch_share [expr {$notch_share >= $low && $notch_share <= $high}] "notch share" \
     [format "%.1f%% of the %.2f x %.2f um box, allowed %.0f%% to %.0f%%" [expr {100 * $notch_share}] $width $height \
       [expr {100 * $low}] [expr {100 * $high}]]
-  judge floorplan_arms [expr {$north_arm >= $arm_min && $east_arm >= $arm_min}] "arms" \
-    [format "north arm %.2f um, east arm %.2f um, at least %.0f um" $north_arm $east_arm $arm_min]
+
+  # Each arm must hold its macros upright with the channel, halo, capture strip and margins
+  set wide_master [[ord::get_db] findMaster fakeram_256x128]
+  set macro_width [um [$wide_master getWidth]]
+  set macro_height [um [$wide_master getHeight]]
+  set east_least [expr {$macro_height + $macro_halo + $capture_strip + 2 * $core_margin}]
+  set north_least [expr {2 * $macro_width + $macro_channel + $macro_halo + $west_strip + 2 * $core_margin}]
+  judge floorplan_arms [expr {$north_arm >= $north_least - 0.001 && $east_arm >= $east_least - 0.001}] "arms" \
+    [format "weight arm %.2f um (at least %.2f), matrix arm %.2f um (at least %.2f)" $north_arm $north_least $east_arm $east_least]
 }
 
 # Rows and cells
@@ -233,7 +240,7 @@ if {[wanted pins]} {
     } elseif {$y > $height - 0.5} {
       set edge north
     }
-    dict set sides $name [list $edge $x]
+    dict set sides $name [list $edge $x $y]
   }
 
   # Return the ports of one pattern that sit elsewhere than the given edge and span
@@ -286,6 +293,20 @@ if {[wanted pins]} {
   judge floorplan_pins_tones_high [expr {[llength $tones_high] == 128 && [llength $wrong] == 0}] "tones 4-7 and stream controls on the notch's west face" \
     "misplaced: [expr {[llength $wrong] ? [lrange $wrong 0 4] : "none"}]"
   set wrong [misplaced $sides dec_* west]
+
+  # Keep the decision pins below every macro on the west edge
+  set lowest $height
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[um [$box xMin]] < 1.0} {
+      set lowest [expr {min($lowest, [um [$box yMin]] - $macro_halo)}]
+    }
+  }
+  dict for {name side} $sides {
+    if {[string match dec_* $name] && [lindex $side 2] > $lowest} {
+      lappend wrong "$name (beside a macro)"
+    }
+  }
   judge floorplan_pins_decisions [expr {[llength $wrong] == 0}] "decisions on the west edge" "misplaced: [expr {[llength $wrong] ? [lrange $wrong 0 4] : "none"}]"
   set wrong [concat [misplaced $sides ring_in* south 0 [expr {$width / 4}]] [misplaced $sides scan_in* south 0 [expr {$width / 4}]]]
   judge floorplan_pins_serial_inputs [expr {[llength $wrong] == 0}] "ring and scan inputs at the south edge's west end" \

@@ -4,8 +4,16 @@ Design review
 The block plan was reviewed before any design work. Each finding below is a
 fault shown by a concrete case worked through the plan, and each was fixed in
 the plan before the RTL was written. Rows O1 to B3 come from the first review,
-and rows S1 to S3 from a second reading of the plan. A later change to the
+rows S1 to S3 from a second reading of the plan, and rows F1 to F5 from the
+review of the second outline, which stacks each lane's weight macros in one
+column so that the L meets the starting utilization. A later change to the
 architecture is reviewed in the same way and adds its rows here.
+
+The review of the second outline worked pin rows against face lengths, track
+counts through the SRAM channels and over the macros for the 288 bits of SRAM
+data per cycle, the stream buses at the inner corner, and the hold-buffer room
+at the SRAM inputs, and found no fault there. Its rows cover the power grid,
+the sizes and one figure.
 
 Severity is high when the fault gives wrong decisions, loses or corrupts data
 or makes the layout impossible, medium when it breaks a stated bound or a
@@ -150,3 +158,47 @@ stated outcome, and low when it breaks a rule in a corner case.
        it are discarded and counted, and ``window_discard`` is set.
      - ``core_reset``, with a reset in mid-window and the discarded beats
        counted
+   * - F1. The whole IR-drop limit was given to the block
+     - The plan allowed 3% (21 mV) from the block's M9 pins to its cells. The
+       chip's grid up to those pins drops as well, so a block at 20 mV under
+       a chip grid of 5 mV gives 25 mV at the cells, 3.6% of the supply.
+     - high
+     - The block keeps its own drop within half of the limit (1.5%, 10.5 mV),
+       and the Integration notes give the chip's grid the other half.
+     - Sign-off IR drop on the routed layout against 1.5% (run 10)
+   * - F2. The grid rule allowed channels without straps
+     - The plan only required an M5 pitch under 16.72 um. A 16-um pitch with
+       straps at 1.5 + 16k um puts none in either 6-um channel row, and their
+       read registers and hold buffers would have no supply.
+     - medium
+     - The Power section gives width and pitch of every strap layer. M5 at a
+       pitch of 2.16 um puts at least two pairs over each channel row and six
+       over the west strip.
+     - The floorplan stage's supply check (every supply pin connected, both
+       grids whole) and the sign-off power grid check (run 10)
+   * - F3. The sizes were those of the first plan
+     - The Sizes section gave 16,600 um2 of placeable area and a fence limit of
+       about 2,000 um2. The second outline has 12,476 um2 of rows, so a fence
+       of 1,900 um2 met the plan and broke the 12% requirement.
+     - medium
+     - The section is worked out again from the frozen netlist and the second
+       outline. The fence limit is 1,498 um2, and the channel shares are given
+       for the rows between the halos.
+     - The floorplan check's fence share and the file report's share (run 10)
+   * - F4. Vias are missing along the tops of the matrix banks
+     - The floorplan leaves 16 places where a core M6 strap overlaps the end of
+       a matrix bank's M5 macro strap by 24 nm, and no via fits (PDN-0110).
+     - low
+     - None. Each bank's macro grid still joins the core grid through the
+       other M6 straps that cross it, and its supply current is counted in the
+       drop.
+     - Sign-off power grid and IR drop with 4 mW for each bank (run 10)
+   * - F5. The column foot was given 0.54 um too low
+     - The plan put the foot of the weight columns at 41.25 um, but they stand
+       inside the north row margin, so the foot was at 40.71 um, 0.13 um above
+       the decision pins' clearance.
+     - low
+     - The plan gives the foot from the layout. With the 14-um west strip
+       the box is 171.99 um tall and the foot stands at 44.49 um, 5.9 um
+       above the last decision pin's clearance.
+     - The floorplan check's item on decision pins below the weight columns

@@ -411,10 +411,10 @@ Outline
 
 The outline is an L. The bounding box has a notch at its north-east corner,
 which the feedline's demodulator fills. Two arms meet at the inner corner. The
-north arm runs up the west side beside the notch and holds the weight SRAMs.
-The east arm runs along the south side below the notch and holds the matrix
-banks. The outline is resized from the first synthesis by the rules in this
-section, frozen at RTL freeze, and never grows after that.
+weight arm runs the full height of the west side and holds the weight SRAMs.
+The matrix arm runs the full width of the south side, below the notch, and holds
+the matrix banks. The outline is sized from the frozen netlist by the rules in
+this section and never grows.
 
 Macro orientation
 ~~~~~~~~~~~~~~~~~
@@ -423,7 +423,9 @@ ASAP7 fins and gates run in one direction. All macros are therefore placed
 upright, in orientation R0, MX, MY or R180, and none is turned by 90 degrees. Both
 macros are 16.72 um wide and carry all their signal pins on M4 along one long
 side. Upright, a ``fakeram_256x128`` stands 84 um tall and a ``fakeram_256x64``
-42 um tall, and their pins face east or west.
+42 um tall, and their pins face east or west. In R0 the read outputs take the
+lower 37 um of the pin edge of a 256x128 and the lower 18 um of a 256x64, and
+the write data, address and controls lie above them.
 
 Each macro has a 1 um halo on the sides that face standard cells. Two macros
 whose pin edges face each other share a channel of 8 um, whose rows hold only
@@ -434,10 +436,11 @@ margin of 0.54 um (two rows) inside the outline.
 Arm thickness
 ~~~~~~~~~~~~~
 
-The east arm must hold an upright matrix bank, its halo and the capture strip
-along the notch's south face. The north arm must hold three macro columns side
-by side with their two channels, a halo and the capture strip along the notch's
-west face.
+An arm is as thick as its macros, channel, halo and strip need. The matrix arm
+holds an upright matrix bank. The weight arm holds two macro columns, one for
+each scoring lane, each with the lane's 256x64 under its 256x128 and a gap of
+0.96 um between them, so that their supply bars keep apart. The two columns
+face one channel. Each arm also holds a strip along its notch face.
 
 A capture strip holds the 128 data registers of its face with their input and
 hold buffers. Its 128 flip-flops fill 173 um of row, which is about two rows
@@ -445,117 +448,187 @@ along the face. The wires from the face to the inner corner need more room,
 because 128 tracks at the 0.048-um pitch of M4 or M5 take about 6 um. The strip
 is therefore made 8 um deep (estimate).
 
+The west strip is wider. Above the inner corner the weight arm narrows to this
+strip, and it carries the west face's capture and transport registers and
+their wires south past the corner. At 12.1 um the first global route of this
+outline overflowed by one vertical track at three places at the strip's foot
+(run 09), so the west strip is 14 um.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
    * - Item
-     - East arm (um)
-     - North arm (um)
+     - Matrix arm (um)
+     - Weight arm (um)
    * - Macros across the arm
      - 84
-     - 3 x 16.72 = 50.16
-   * - Channels
-     - 
-     - 2 x 8 = 16
+     - 2 x 16.72 = 33.44
+   * - Channel
+     -
+     - 8
    * - Halo
      - 1
      - 1
-   * - Capture strip
+   * - Strip along the notch face
      - 8
-     - 8
+     - 14
    * - Row margins
      - 2 x 0.54 = 1.08
      - 2 x 0.54 = 1.08
    * - Least thickness
      - 94.08
-     - 76.24
+     - 57.52
    * - Thickness used
      - 94.23 (whole rows)
-     - 80
+     - 57.564 (whole sites)
 
-The north arm is kept at 80 um or more so that the weight columns keep some
-room beside the strip. The notch may lie between 27% and 33% of the bounding
-box. The outline is solved at 30% first and the notch is lowered until the
-arms fit, but never below 27%.
+A weight column is 84 + 0.96 + 42 = 126.96 um tall and stands at the north
+edge, inside the row margin. The west edge below it carries the 74 decision pins at a step of 0.48 um
+with 2 um free at each end, 39.04 um in all. With the halo and the two row
+margins the box must therefore be at least 168.08 um tall.
 
-The outline was frozen at RTL freeze (commit ``c64391c``) from the frozen
-netlist. Its standard cells take 4,114 um2 after scan, and with the macros'
-7,022 um2 a starting utilization of 54% asks for an L of 20,624 um2. With arms
-of 80.03 um and 94.23 um, an L that small leaves a notch of only about 21.5% of
-the bounding box, which is less than the demodulator needs. The outline is
-therefore the smallest L with these arms and a 27% notch, and the starting
-utilization is 46.4%. This miss is listed as an open item in the sign-off's
-pending list.
+Outline size
+~~~~~~~~~~~~
+
+The standard cells of the frozen netlist take 4,114 um2 after scan, and the
+six macros 7,022 um2. A starting utilization of 54% therefore asks for an L of
+20,622 um2, and a notch of 30% for a bounding box of 29,460 um2. For given arm
+thicknesses these two areas fix the box. A thin weight arm gives a short, wide
+box, so the floorplan script starts the weight arm at its least thickness and
+widens it one site at a time until the box is tall enough for the column over
+the decision pins. At 57.564 um the box is already 171.99 um tall, so the arm
+stays at its least thickness. The box is then rounded to whole sites and rows.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Frozen outline
+   * - Outline
      - Size
    * - Bounding box, east-west by north-south
-     - 167.40 x 197.10 um
+     - 171.45 x 171.99 um, 29,488 um2
    * - Notch
-     - 87.372 x 102.870 um, 27.2% of the bounding box
+     - 113.886 x 77.76 um, 30.0% of the bounding box
    * - Area of the L
-     - 24,007 um2, 46.4% starting utilization
+     - 20,632 um2, 54.0% starting utilization
    * - Inner corner
-     - (80.03, 94.23) um from the south-west corner
+     - (57.564, 94.23) um from the south-west corner
+
+The first outline, frozen at RTL freeze, was 167.40 x 197.10 um with a 27.2%
+notch and 46.4% starting utilization. It kept all three weight columns side by
+side in an 80-um arm above the inner corner, and no L of 54% could hold that arm
+with a notch of 27% or more. Stacking each lane's pair in one column that runs
+past the inner corner removes the third column and a channel, and the L then
+meets both the utilization and the notch. The outline above replaces the first
+one and is frozen from this change on. It is smaller in every direction that
+counts for the chip (box 29,488 against 32,995 um2) and never grows after. The
+RTL is unchanged (commit ``c64391c``).
 
 Placement
 ~~~~~~~~~
 
 ::
 
-          0                                       80                                    167.4 um
-   197.1  +----------------------------------------+
-          |  +------+    +--------+    +------+   s|
-          |  |A wide| ch |B narrow| ch |B wide|   t|
-          |  | (MY) | A  |  (MY)  | B  | (R0) |   r|      notch (demodulator)
-          |  |      |    +--------+    |      |   i|
-          |  |      |    |A narrow|    |      |   p| <- tones 4 to 7, controls
-          |  |      |    |  (R0)  |    |      |    |
-          |  +------+    +--------+    +------+    |
-          |                                        |
-          |    scoring lane A    scoring lane B    |
-   94.23  |                                        +----------------------------------------+
-          |                                        | capture strip                          | <- tones 0 to 3
-          |  decide                       file     | stride     MAC          +----+  +----+ |
-          |  (dec_* pins)                          | buffer     lanes        |bank|ch|bank| |
-          |                                        |                         | 0  |  | 1  | |
-          |      ring agent, bridge                |                         |R180|  | MX | |
-          |                                        |                         +----+  +----+ |
-       0  +----------------------------------------+----------------------------------------+
-            ring_in, scan_in ...     clocks, resets, scan controls ...   ring_out, scan_out
+           0                   57.6                                                        171.5 um
+   172.0   +--------------------+
+           | +------+  +------+ s|
+           | |A wide|  |B wide| t|
+           | | (MY) |c | (R0) | r|          notch (demodulator)
+           | |      |h |      | i| <- tones 4 to 7, controls
+           | |      |a |      | p|
+   94.2    | |      |n |      |  +-----------------------------------------------------------+
+           | +------+n +------+  | capture strip                                             | <- tones 0 to 3
+           | +------+e +------+  | stride                                                    |
+           | |A nar.|l |B nar.|file buffer    MAC lanes                      +----+  +----+  |
+           | | (MY) |  | (R0) |fence                                       |bank|ch|bank|  |
+   44.5    | +------+  +------+    |                                        | 0  |  | 1  |  |
+           | scoring lanes A, B    |  write-back                            |R180|  | MX |  |
+   dec_* ->| decide                |                                        +----+  +----+  |
+       0   +------------------------------------------------------------------------------+
+             ring_in, scan_in ...        clocks, resets, scan controls ...   ring_out, scan_out
 
 The regions are placed along the data flow:
 
 - The capture strips run along the two notch faces. Tones 0 to 3 enter on the
   south face. The stream's control bits and tones 4 to 7 enter on the west
   face, with the control bits next to the inner corner.
-- The stride buffer and MAC lanes sit at the inner corner, where the inputs of
-  both faces meet.
+- The stride buffer and MAC lanes sit east of the inner corner, where the
+  inputs of both faces meet.
 - The two matrix banks stand upright in the south-east corner, bank 0 in R180
   and bank 1 in MX, so that their pin edges face one channel of 8 um between
   them and their read outputs lie at the top. Their read registers sit in the
   channel, which opens north below the capture strip, and the read data
   travels west to the lanes in the next stage.
-- The weight SRAMs stand upright at the north edge in three columns. Lane A's
-  wide macro (MY) and lane B's wide macro (R0) form the outer columns. The two
-  256x64 macros are stacked in the middle column, lane A's (R0) below lane B's
-  (MY). Each lane's channel lies between its wide and its narrow macro, with
-  the read outputs at the bottom, and opens south toward the scoring lanes.
-- The accumulator file is one fenced region just west of the inner corner,
-  between the scoring lanes and the MAC lanes.
-- The decide unit and the decision registers sit at the west edge, next to the
-  ``dec_*`` pins.
+- The weight columns stand at the north edge of the weight arm, inside its row
+  margin, and reach down past the inner corner to 44.49 um. Lane A's column (MY) faces east and lane
+  B's (R0) faces west, across one channel of 8 um. Both keep their read
+  outputs at the bottom of each macro, so the 256x64's outputs sit at the
+  channel's mouth and the 256x128's 43 to 80 um above it. The channel opens
+  south toward the scoring lanes, which sit below the columns.
+- The accumulator file is one fenced region against lane B's column, just
+  south of the inner corner, with the scoring lanes to its south-west and the
+  MAC lanes to its east.
+- The decide unit and the decision registers sit in the south-west corner,
+  next to the ``dec_*`` pins.
 - The ring agent, the bridge and the reset synchronizers sit near the south
   edge, close to their pins.
 
-The decision outputs leave on the west edge. Ring, scan, reset and clock pins
-are on the south edge, with the clock pins near its middle. The pin order on
-each edge is given in the Integration notes, section Pins.
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 36
+
+   * - Pins
+     - Edge
+     - Step (um)
+     - Extent
+   * - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tdata[255:128]``
+     - notch west face, M4
+     - 0.48
+     - 134 pins, 64.3 um from 2 um above the inner corner, on a 77.76-um face
+   * - ``s_axis_tdata[127:0]``
+     - notch south face, M5
+     - 0.48
+     - 128 pins, 61.0 um from 2 um east of the inner corner, on a 113.886-um face
+   * - ``dec_valid``, ``dec_final``, ``dec_data``
+     - west, M4
+     - 0.48
+     - 74 pins from 2.54 to 37.58 um, 5.9 um below the weight columns' halo
+   * - ``ring_in``, ``scan_in``
+     - south, M5
+     - 0.48
+     - West end
+   * - ``ring_out``, ``scan_out``
+     - south, M5
+     - 0.48
+     - East end, west of the matrix banks
+   * - Clocks, resets, ``scan_en``, ``scan_mode``
+     - south, M5
+     - 4.0
+     - Near the middle
+
+A step of 0.48 um on both notch faces is ten tracks of M4 or M5. At 0.384 um a
+global route of the first outline overflowed by one track beside the west
+face's row. The pin order on each edge is given in the Integration notes,
+section Pins.
+
+Channels
+~~~~~~~~
+
+The matrix channel (8 x 84 um) holds the banks' 192 read registers and the hold
+buffers of their 276 inputs. The weight channel (8 x 126.96 um) holds the four
+weight macros' 384 read registers and the hold buffers of their 424 inputs.
+The floorplan keeps room for five hold buffers (``BUFx2``) an input in each
+channel by a partial placement blockage: 101 um2 in the matrix channel, which
+caps its cells at 76%, and 155 um2 in the weight channel, at 75%.
+
+The macros deliver up to 288 bits each cycle: 96 bits of one matrix bank and
+96 bits for each scoring lane. Only the registers next to the macros sit in the
+channels. The wires from them to the lanes run in the next stage, across the
+macros on M5 to M7 where the channel is full.
 
 Power
 -----
@@ -569,19 +642,47 @@ Power
    * - M1, M2
      - Rails along the standard-cell rows
    * - M5 to M7
-     - Straps. The M5 straps also land on the macros' M4 supply stripes, so
-       their pitch must stay below the macro width of 16.72 um.
+     - Straps over the whole L, channels and strips included
    * - M8, M9
      - Mesh over the whole L
    * - M9
      - Block supply pins (``VDD``, ``VSS``)
 
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Note
+   * - M5
+     - 0.12
+     - 2.16
+     - At least two pairs in each 6-um channel row and six in the west strip.
+       Over each macro a macro grid of seven M5 pairs lands on its M4 supply bars.
+   * - M6
+     - 0.288
+     - 4.32
+     - Joins the macro grids' M5 straps
+   * - M7
+     - 0.544
+     - 10.8
+     -
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - Three pairs across the 57.6-um weight arm
+
 Signals are routed on M1 to M7, and M8 and M9 carry power only. The static IR
 drop must stay within 3% of the supply on each rail at the typical corner
-(0.70 V, 25 C), which is 21 mV on ``VDD`` and 21 mV on ``VSS``, measured from
-the block's M9 pins. The analysis adds 4 mW for each ``fakeram_256x128`` and
-2.5 mW for each ``fakeram_256x64``, 21 mW for the six macros. The logic's power
-comes from the activity of the sustained workload run.
+(0.70 V, 25 C), which is 21 mV on ``VDD`` and 21 mV on ``VSS``. Because the
+drops of the block and the chip add, the block keeps its own drop, measured
+from its M9 pins, within half of that (1.5%, 10.5 mV), and leaves the other half
+to the chip's grid up to those pins. The analysis adds 4 mW for each
+``fakeram_256x128`` and 2.5 mW for each ``fakeram_256x64``, 21 mW for the six
+macros. The logic's power comes from the activity of the sustained workload
+run.
 
 Sizes and margins
 -----------------
@@ -594,34 +695,36 @@ not counted. The starting utilization is 54%.
    :header-rows: 1
    :widths: 60 40
 
-   * - Area (estimate from the budgets)
+   * - Area of the frozen netlist
      - um2
-   * - Standard cells after scan, about 50,000 placed cells
-     - about 6,500
+   * - Standard cells after scan, about 26,500 placed cells
+     - 4,114
    * - Four ``fakeram_256x128`` at 16.72 x 84 um
      - 5,618
    * - Two ``fakeram_256x64`` at 16.72 x 42 um
      - 1,404
    * - Cells and macros
-     - 13,522
+     - 11,136
    * - Area of the L at 54%
-     - 25,040
+     - 20,622
 
-Synthesis is expected to give 35,000 to 45,000 cells at L = 8. The eight MAC
-lanes take about 8,000, the twelve scoring multipliers about 7,000 and the file
-about 4,000, with about 5,500 flip-flops in all. Scan chains are then about 750
-flip-flops long in the core domain and about 230 in the ring domain. One
-load at 100 MHz then takes about 7.5 us. These are estimates.
+The plan first assumed about 50,000 placed cells and 6,500 um2. Synthesis of
+the frozen RTL at L = 8 gives about 24,000 cells and, with scan and buffering,
+about 26,500 placed cells. The eight MAC lanes and the twelve scoring
+multipliers take most of them, and there are about 5,600 flip-flops. Scan
+chains are then about 760 flip-flops long in the core domain and 250 in the
+ring domain, and one load at 100 MHz takes about 7.6 us.
 
-The placeable area is the L minus the macros, their halos and the row margins,
-about 16,600 um2. The standard cells fill about 39% of it. The file's fence may
-take at most 12% of it, about 2,000 um2. The file's cells are expected to need
-about 520 um2, and its fence about 870 um2 at 60% density (estimate).
+The placeable area is the rows of the L outside the macros, their halos and
+the row margins, 12,476 um2. The standard cells fill about 35% of it. The
+file's fence may take at most 12% of it, 1,498 um2. The file's cells need
+448 um2, and its fence at 45% density takes 997 um2, 8.0% of the rows.
 
-A channel of 8 x 84 um holds the read registers and input hold buffers of the
-macros beside it. Each macro keeps room for about five hold buffers per input.
-For the matrix channel this is 192 read registers and about 1,380 hold buffers,
-about 150 um2 or 22% of the channel.
+Each channel keeps room for five hold buffers an input, beside its read
+registers. The matrix channel's 192 read registers (``SDFHx1``, 0.36 um2) and
+1,380 hold buffers (``BUFx2``, 0.073 um2) need about 171 um2, 34% of its rows
+between the halos. The weight channel's 384 read registers and 2,120 hold
+buffers need about 294 um2, 39% of its rows.
 
 Stage budget
 ~~~~~~~~~~~~

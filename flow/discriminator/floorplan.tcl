@@ -17,10 +17,18 @@ set narrow_height [expr {[$narrow_master getHeight] / double($dbu)}]
 # Give the matrix arm an upright bank, its halo, the capture strip under the notch and the core margins
 set east_arm [snap_up [expr {$macro_height + $macro_halo + $capture_strip + 2 * $core_margin}] $row_height]
 
-# Give the weight arm three macro columns, two channels, a halo, the capture strip beside the notch and the margins
-set weight_columns [expr {3 * $macro_width + 2 * $macro_channel + $macro_halo + $capture_strip + 2 * $core_margin}]
-set north_arm [snap_up [expr {max($arm_min, $weight_columns)}] $site_width]
-puts [format "floorplan: arms %.2f um (matrix, east) and %.2f um (weights, north)" $east_arm $north_arm]
+# Give the weight arm two macro columns facing one channel, a halo, the strip beside the notch and the
+# core margins. Each column stacks a lane's 256x64 under its 256x128 and runs past the inner
+# corner into the south band.
+set column_height [expr {$macro_height + $stack_gap + $narrow_height}]
+set weight_least [snap_up [expr {2 * $macro_width + $macro_channel + $macro_halo + $west_strip + 2 * $core_margin}] $site_width]
+
+# The west edge must hold the column and, below it, the row of decision pins
+set decision_count 74
+set decision_row [expr {($decision_count - 1) * $decision_step + 2 * $decision_inset}]
+set height_least [expr {2 * $core_margin + $column_height + $macro_halo + $decision_row}]
+puts [format "floorplan: matrix arm %.2f um, weight arm at least %.2f um, box at least %.2f um tall" \
+  $east_arm $weight_least $height_least]
 
 # Area of the L
 
@@ -42,32 +50,29 @@ set l_area [expr {($cell_area + $macro_area) / $utilization}]
 puts [format "floorplan: netlist cells %.0f um2 after scan, sized for %.0f um2, macros %.0f um2, L %.0f um2 at %.0f%%" \
   $netlist_area $cell_area $macro_area $l_area [expr {100 * $utilization}]]
 
-# Solve the bounding box, lowering the notch share only if the arms leave no room. If even the
-# lowest share leaves none, take the smallest L that holds the arms at that share, below the target.
-# Keep a quarter point above the lowest share, which snapping to rows and sites may take back.
-set lowest_share [expr {[lindex $notch_share_range 0] + 0.0025}]
+# Solve the bounding box at the notch share. A thin weight arm gives a short, wide box, so widen the arm
+# a site at a time until the box is tall enough for the column over the decision pins.
 set outline {}
-for {set share $notch_share} {$share >= $lowest_share - 1e-9} {set share [expr {$share - 0.005}]} {
-  set outline [solve_outline $l_area $share $east_arm $north_arm]
-  if {$outline ne ""} {
+for {set north_arm $weight_least} {$north_arm < 2 * $weight_least} {set north_arm [expr {$north_arm + $site_width}]} {
+  set outline [solve_outline $l_area $notch_share $east_arm $north_arm]
+  if {$outline ne "" && [lindex $outline 1] >= $height_least} {
     break
   }
+  set outline {}
 }
 if {$outline eq ""} {
-  set share $lowest_share
-  set outline [smallest_outline $share $east_arm $north_arm]
-  puts [format "floorplan: arms of %.2f and %.2f um need an L of %.0f um2 or more at a %.1f%% notch, over the %.0f um2 that %.0f%% gives" \
-    $east_arm $north_arm [lindex $outline 2] [expr {100 * $share}] $l_area [expr {100 * $utilization}]]
+  error "floorplan: no L of [format %.0f $l_area] um2 with a [expr {100 * $notch_share}]% notch holds the weight columns"
 }
 lassign $outline width height
 set width [snap_near $width $site_width]
-set height [snap_near $height $row_height]
+set height [snap_up $height $row_height]
 set notch_width [expr {$width - $north_arm}]
 set notch_height [expr {$height - $east_arm}]
 set share [expr {$notch_width * $notch_height / ($width * $height)}]
 set l_area [expr {$width * $height - $notch_width * $notch_height}]
-puts [format "floorplan: box %.3f x %.3f um, notch %.3f x %.3f um (%.1f%%), L %.0f um2, utilization %.1f%%" \
-  $width $height $notch_width $notch_height [expr {100 * $share}] $l_area [expr {100 * ($cell_area + $macro_area) / $l_area}]]
+puts [format "floorplan: weight arm %.3f um, box %.3f x %.3f um (%.0f um2), notch %.3f x %.3f um (%.1f%%), L %.0f um2, utilization %.1f%%" \
+  $north_arm $width $height [expr {$width * $height}] $notch_width $notch_height [expr {100 * $share}] $l_area \
+  [expr {100 * ($cell_area + $macro_area) / $l_area}]]
 
 # Outline, and rows inside a margin that keeps the outer rails' vias within the die
 set die [list 0 0 $width 0 $width $east_arm $north_arm $east_arm $north_arm $height 0 $height]
@@ -98,17 +103,18 @@ foreach {role spec} $macro_roles {
   dict set macros $role [lindex $found 0]
 }
 
-# Stand the weight macros at the north edge, each lane's pair facing its own channel.
-# MY and R0 keep the read outputs at the bottom, next to the channel mouths.
-set column [expr {$macro_width + $macro_channel}]
-set weight_bottom [expr {$inner_height - $macro_height}]
-place_upright [dict get $macros lane_a_wide] $core_margin $weight_bottom MY down
-place_upright [dict get $macros lane_b_narrow] [expr {$core_margin + $column}] [expr {$inner_height - $narrow_height}] MY down
-
-# Leave a gap under the upper 256x64, since abutting macros put their supply bars too close
-set stack_bottom [expr {$inner_height - 2 * $narrow_height - $stack_gap}]
-place_upright [dict get $macros lane_a_narrow] [expr {$core_margin + $column}] $stack_bottom R0 down
-place_upright [dict get $macros lane_b_wide] [expr {$core_margin + 2 * $column}] $weight_bottom R0 down
+# Stand the weight columns at the north edge, lane A's facing east and lane B's facing west across one
+# channel, each 256x64 under its 256x128. MY and R0 keep each macro's read outputs at its bottom, so the
+# 256x64's outputs sit at the channel's mouth and the 256x128's just above them. With the 256x128 at the
+# mouth instead, its lane's read registers left the channel for the west strip. Leave a gap between
+# the two macros of a column, since abutting macros put their supply bars too close.
+set lane_b_x [expr {$core_margin + $macro_width + $macro_channel}]
+set wide_bottom [expr {$inner_height - $macro_height}]
+set weight_bottom [expr {$wide_bottom - $stack_gap - $narrow_height}]
+place_upright [dict get $macros lane_a_wide] $core_margin $wide_bottom MY down
+place_upright [dict get $macros lane_a_narrow] $core_margin $weight_bottom MY down
+place_upright [dict get $macros lane_b_wide] $lane_b_x $wide_bottom R0 down
+place_upright [dict get $macros lane_b_narrow] $lane_b_x $weight_bottom R0 down
 
 # Stand the matrix banks in the south-east corner, facing one channel.
 # R180 and MX put the read outputs at the top, where the channel opens toward the MAC lanes.
@@ -126,11 +132,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 set hold_master [$db findMaster $hold_buffer_master]
 set hold_area [expr {[$hold_master getWidth] * [$hold_master getHeight] / double($dbu) / $dbu}]
 set channels [list \
-  [list $matrix_west $core_margin {matrix_bank0 matrix_bank1}] \
-  [list $core_margin $weight_bottom {lane_a_wide lane_a_narrow}] \
-  [list [expr {$core_margin + $column}] $weight_bottom {lane_b_narrow lane_b_wide}]]
+  [list $matrix_west $core_margin $macro_height {matrix_bank0 matrix_bank1}] \
+  [list $core_margin $weight_bottom $column_height {lane_a_wide lane_a_narrow lane_b_wide lane_b_narrow}]]
 foreach channel $channels {
-  lassign $channel x y roles
+  lassign $channel x y length roles
   set inputs 0
   foreach role $roles {
     foreach mterm [[[dict get $macros $role] getMaster] getMTerms] {
@@ -141,7 +146,7 @@ foreach channel $channels {
   }
   set x0 [expr {$x + $macro_width + $macro_halo + 0.5}]
   set x1 [expr {$x + $macro_width + $macro_channel - $macro_halo - 0.5}]
-  set y1 [expr {$y + $macro_height}]
+  set y1 [expr {$y + $length}]
   set room [expr {$inputs * $hold_buffers_per_input * $hold_area}]
   set density [expr {int(100.0 * (1.0 - $room / (($x1 - $x0) * ($y1 - $y))))}]
   create_blockage -region [list $x0 $y $x1 $y1] -max_density $density
@@ -176,14 +181,15 @@ for {set bit 128} {$bit < 256} {incr bit} {
 }
 place_port_row $notch_west_face $stream_west [expr {$east_arm + 2.0}] $stream_pin_step
 
-# Spread the decisions along the west edge of the south band
+# Put the decisions on the west edge below the weight columns, next to the decide unit
 set decisions {dec_valid dec_final}
 for {set bit 0} {$bit < 72} {incr bit} {
   lappend decisions "dec_data\[$bit\]"
 }
-set decision_step 0.96
-set decision_start [expr {($east_arm - $decision_step * ([llength $decisions] - 1)) / 2.0}]
-place_port_row $west_edge $decisions $decision_start $decision_step
+if {[llength $decisions] != $decision_count} {
+  error "floorplan: [llength $decisions] decision ports, sized for $decision_count"
+}
+place_port_row $west_edge $decisions [expr {$core_margin + $decision_inset}] $decision_step
 
 # Put the ring and scan inputs at the west end of the south edge and the outputs at the east end,
 # in one order, so that abutting slices connect without crossing
@@ -233,11 +239,14 @@ if {$file_logic == 0} {
 set row_area [row_area]
 set fence_area [expr {min($file_area / $file_density, $file_share_max * $row_area)}]
 
-# Stand it west of the inner corner, between the scoring lanes and the MAC lanes
+# Stand it against lane B's weight column, up to the capture strip at the inner corner, between the
+# scoring lanes to the south-west and the MAC lanes to the east. Lower down, it left the corner free, and
+# the scoring lanes, the weight read registers and the stride buffer all crowded into it.
 set fence_height [snap_near [expr {$file_fence_height * $east_arm}] $row_height]
 set fence_width [snap_up [expr {$fence_area / $fence_height}] $site_width]
 set fence_top [snap_near [expr {$inner_east - $capture_strip}] $row_height]
-set fence_box [list [expr {$inner_north - $fence_width}] [expr {$fence_top - $fence_height}] $inner_north $fence_top]
+set fence_west [snap_up [expr {$lane_b_x + $macro_width + $macro_halo + $fence_gap}] $site_width]
+set fence_box [list $fence_west [expr {$fence_top - $fence_height}] [expr {$fence_west + $fence_width}] $fence_top]
 set region [odb::dbRegion_create $block accumulator_file]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region {*}[lmap value $fence_box {expr {round($value * $dbu)}}]

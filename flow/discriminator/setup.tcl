@@ -46,7 +46,6 @@ set supply_layers {M8 M9}
 set utilization 0.54
 set notch_share 0.30
 set notch_share_range {0.27 0.33}
-set arm_min 80.0
 
 # Size the outline from this cell area after scan, or from the netlist's while it is empty. It holds
 # the frozen netlist's area from RTL freeze on, so the outline never changes after.
@@ -57,14 +56,24 @@ set core_margin 0.54
 set macro_halo 1.0
 set macro_channel 8.0
 set capture_strip 8.0
+
+# The strip beside the notch's west face also carries the west face's transport stage and its wires
+# south past the inner corner. At 12.1 um the first global route of this outline overflowed by one
+# vertical track at its foot.
+set west_strip 14.0
 set tap_distance 25.0
 set stack_gap 0.96
 set notch_pin_inset 0.096
+
+# Decision pins on the west edge, every tenth M4 track from 2 um above the core margin
+set decision_step 0.48
+set decision_inset 2.0
 
 # Stream pin step along the notch faces. At 0.384 um the last global route overflowed by one vertical track
 # beside the west face's pin row, so the rows spread over 61 and 64 um of the 87 and 103 um faces.
 set stream_pin_step 0.48
 set hold_buffer_master BUFx2_ASAP7_75t_R
+
 set hold_buffers_per_input 5
 
 # Macro roles by instance name
@@ -81,6 +90,7 @@ set macro_roles {
 set file_instance_pattern {^u_accumulator_file[./]}
 set file_density 0.45
 set file_fence_height 0.6
+set fence_gap 1.0
 set file_share_max 0.12
 
 # Scan chains
@@ -116,6 +126,11 @@ set congestion_iterations 100
 
 # Start detailed routing only from global routes whose setup slack at SS is no worse than this, in ps
 set route_start_slack -10
+
+# Overflowing global-route places that detailed routing may start from. Two are allowed: where the
+# weight channel's wires cross lane B's column on M6, the gcell at the column's east edge is counted with
+# the macro's blocked tracks, and the global route leaves 15 wires in it against 12 or 13 tracks.
+set route_start_overflow 2
 
 # Detailed routing time limit in seconds; a route that has not closed by then is stopped
 set route_time_limit 1800

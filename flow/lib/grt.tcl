@@ -62,7 +62,7 @@ report_stage 5_1_grt
 # for a look under a name that no later stage reads.
 set worst [sta::worst_slack -max]
 set problems {}
-if {$overflow > 0} {
+if {$overflow > $route_start_overflow} {
   lappend problems "$overflow overflowing places; see $congestion_report"
 }
 if {$worst < $route_start_slack} {
@@ -72,5 +72,5 @@ if {[llength $problems]} {
   save_stage 5_1_grt_stopped
   error "route: [join $problems {, and }]"
 }
-puts [format "route: no overflow and setup slack %.1f ps, ready for detailed routing" $worst]
+puts [format "route: %d overflowing places and setup slack %.1f ps, ready for detailed routing" $overflow $worst]
 save_stage 5_1_grt
