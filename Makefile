@@ -80,11 +80,11 @@ $(PRE_ECO)/parasitics/SS.spef $(PRE_ECO)/parasitics/FF.spef: $(FINAL_DEF) $(FINA
 	signoff run $(CONFIG) -j $(THREADS) -D layout=6_final --only parasitics --out $(PRE_ECO)
 
 # Add SIGNOFF_FLAGS=--record to renew runs/signoff.csv
-# The project's own checks run on the same layout after the command, whatever its verdict
+# The project's own checks and the hand-off views follow on the same layout, whatever its verdict
 signoff: $(SYNTH_NETLIST) $(SIGNED_DEF) $(SIGNED_GDS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BLOCK)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks layout-check twelve-slots twelve-slots-case || status=1; \
+	$(MAKE) --no-print-directory own-checks layout-check twelve-slots twelve-slots-case views || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -13,7 +13,10 @@ VIEW_LEF := $(HANDOFF)/$(DESIGN).lef
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
-VIEW_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
+VIEW_OUTLINE := $(HANDOFF)/$(DESIGN)_outline.def
+FILE_REPORT := $(HANDOFF)/$(DESIGN)_file_report.txt
+VIEW_FILES := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(VIEW_LEF) $(VIEW_OUTLINE) $(VIEW_LIBS) $(VIEW_SPEFS) \
+  $(VIEW_SDCS) $(FILE_REPORT)
 
 # View inputs, held by content and by the stage's name, so that another stage redoes the views
 VIEWS_COMMON := $(FLOW_DIR)/lib/load.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/views.tcl \
@@ -46,6 +49,27 @@ $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v: $(call stamp,views_copy)
 	@mkdir -p $(@D)
 	cp $(BLOCK)/$(VIEWS_STAGE)$(suffix $@) $@
 
+# Outline with the L itself, as the abstract's SIZE gives only the bounding box: the layout's DEF
+# cut to its header, rectilinear DIEAREA and pins
+$(VIEW_OUTLINE): $(BLOCK)/$(VIEWS_STAGE).def
+	@mkdir -p $(@D)
+	@echo "views: outline of $(VIEWS_STAGE)"
+	@awk '/^(COMPONENTS|SPECIALNETS|NETS|VIAS|REGIONS|GROUPS|BLOCKAGES|FILLS) [0-9]+ ;/{section = $$1; next} \
+	  section != "" && $$1 == "END" && $$2 == section {section = ""; next} \
+	  section == "" && !/^(ROW|TRACKS|GCELLGRID) /' $< > $@.new
+	@awk '/^DIEAREA/{count = gsub(/\(/, "(")} END{exit count != 6}' $@.new \
+	  || { echo "views: no six-corner DIEAREA in $<"; exit 1; }
+	@mv $@.new $@
+
+# Report of the accumulator file's region and port slack, on the sign-off's parasitics of the same layout
+VIEW_PARASITICS := $(BLOCK)/signoff/full/parasitics
+$(FILE_REPORT): $(BLOCK)/$(VIEWS_STAGE).def $(VIEW_PARASITICS)/SS.spef $(VIEW_PARASITICS)/FF.spef checks/file_ports.tcl
+	@mkdir -p $(@D)
+	@echo "views: file report of $(VIEWS_STAGE)"
+	@$(MAKE) --no-print-directory file-ports CHECK_OUT=$(VIEWS_DIR)/file_report CHECK_DEF=$(BLOCK)/$(VIEWS_STAGE).def \
+	  CHECK_PARASITICS=$(VIEW_PARASITICS) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
 # Abstract with the notch left free
 $(call stamp,views_abstract): $(STAGE_FILES)
 $(VIEW_LEF): $(call stamp,views_abstract)
@@ -67,8 +91,8 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(call stamp,views_constraints)
 
 # Check of the views, on the given abstract
 VIEWS_CHECK_ENV = DESIGN=$(DESIGN) FLOW_DIR=$(FLOW_DIR) VIEWS_NETLIST=$(HANDOFF)/$(DESIGN).v \
-  VIEWS_DEF=$(BLOCK)/$(VIEWS_STAGE).def VIEWS_LIBS="$(VIEW_LIBS)"
-check_views = $(VIEWS_CHECK_ENV) VIEWS_LEF=$(1) $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/lib/views_check.tcl \
+  VIEWS_DEF=$(VIEW_OUTLINE) VIEWS_LIBS="$(VIEW_LIBS)"
+check_views = $(VIEWS_CHECK_ENV) VIEWS_LEF=$(1) $(if $(3),VIEWS_DEF=$(3)) $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/lib/views_check.tcl \
   > $(2) 2>&1; status=$$?; grep '^views:' $(2); exit $$status
 
 views-check: $(VIEW_FILES) $(FLOW_DIR)/lib/views_check.tcl
@@ -91,3 +115,11 @@ views-check-case: $(VIEW_FILES) $(FLOW_DIR)/lib/views_check.tcl
 	fi
 	@grep -q 'FAULT obstruction on M[0-9] .* reaches into the notch' $(VIEWS_CASES)/covered_notch.log
 	@echo "views: the covered notch was caught"
+	@awk '/^ *- clk \+ NET clk /{drop = 1} !drop; drop && /;[[:space:]]*$$/{drop = 0}' $(VIEW_OUTLINE) \
+	  > $(VIEWS_CASES)/missing_pin_outline.def
+	@if ($(call check_views,$(VIEW_LEF),$(VIEWS_CASES)/missing_pin_outline.log,$(VIEWS_CASES)/missing_pin_outline.def)) \
+	  > /dev/null; then \
+	  echo "views: the outline's missing clock pin went unnoticed"; exit 1; \
+	fi
+	@grep -q 'FAULT the outline has no pin for port clk$$' $(VIEWS_CASES)/missing_pin_outline.log
+	@echo "views: the outline's missing clock pin was caught"

@@ -85,6 +85,21 @@ foreach {x y} $outline {
 if {[llength $points] < 6} {
   error "views: $::env(VIEWS_DEF) gives no L-shaped outline"
 }
+# Pins of the outline, which must be the ports
+set channel [open $::env(VIEWS_DEF)]
+set outline_pins [regexp -all -inline -line {^\s*- (\S+) \+ NET} [read $channel]]
+close $channel
+set outline_names {}
+foreach {match name} $outline_pins {
+  lappend outline_names [string map {\\ {}} $name]
+}
+foreach name [dict keys $ports] {
+  if {$name ni $outline_names} {
+    fault "the outline has no pin for port $name"
+  }
+}
+puts "views: outline $::env(VIEWS_DEF) has [llength $outline_names] pins"
+
 set xs [lmap point $points {lindex $point 0}]
 set ys [lmap point $points {lindex $point 1}]
 set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
