@@ -12,9 +12,23 @@ Outline and notch
 
 The block is an L-shaped outline whose bounding box has a notch at its
 north-east corner of about 30% of the box. The demodulator fills the notch and
-abuts the block along the notch's two inner faces. The sizes are fixed at RTL
-freeze and are given in the abstract. The first estimate and its derivation are
-in the block plan, section Floorplan.
+abuts the block along the notch's two inner faces. The outline is frozen and
+never grows. Its derivation is in the block plan, section Floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - Bounding box, east-west by north-south
+     - 171.45 x 171.99 um (29,488 um2)
+   * - Notch
+     - 113.886 x 77.76 um, 30.0% of the box
+   * - Inner corner
+     - (57.564, 94.23) um from the south-west corner
+   * - Area of the L
+     - 20,632 um2
 
 Place all slices in orientation R0. The pin order below assumes that the
 slices stand side by side in ring order, with slice k + 1 east of slice k. A
@@ -49,7 +63,7 @@ Pins
      - ``ring_out[0]`` to ``ring_out[15]``, then ``scan_out[0]`` to
        ``scan_out[7]``
      - M5
-   * - West edge, below the inner corner's height, from south to north
+   * - West edge, from 2.51 to 37.55 um, below the weight columns, from south to north
      - ``dec_valid``, ``dec_final``, ``dec_data[0]`` to ``dec_data[71]``
      - M4
    * - Notch's south face, eastward from the inner corner
@@ -68,6 +82,66 @@ ring and scan wires between neighbours therefore run in parallel along the
 south side without crossing. The stream pins are packed next to the inner
 corner, and the demodulator's outputs must line up with them. The abstract
 gives the position of each pin.
+
+Twelve slots
+------------
+
+The 12 slices stand side by side in ring order along the feedline row, all in
+orientation R0, with slice k + 1 east of slice k. Each slice's south edge lies
+on one line, so the ring and scan wires between neighbours run straight along
+it. Leave a channel between neighbours for the decision outputs on each
+slice's west edge, which the slice to the west would otherwise cover. The
+notches all open to the north-east, where each feedline's demodulator sits.
+
+::
+
+     +------+       +------+       +------+               +------+
+     |      | demod |      | demod |      | demod         |      | demod
+     |      +-------+      +-------+      +-------+  ...  |      +-------+
+     |  slice 0     |  slice 1     |  slice 2     |       |  slice 11    |
+     +--------------+--------------+--------------+       +--------------+
+   host -> ring_in  ring_out -> ring_in  ring_out -> ...         ring_out -> host
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Connection
+     - Slice k pin (x, um)
+     - Slice k + 1 pin (x, um)
+     - Wire length
+   * - ``ring_out[i]`` to ``ring_in[i]``
+     - 114.924 + 0.48 i
+     - 1.98 + 0.48 i
+     - 58.51 um plus the channel
+   * - ``scan_out[i]`` to ``scan_in[i]``
+     - 122.604 + 0.48 i
+     - 9.66 + 0.48 i
+     - 58.51 um plus the channel
+
+Every neighbour connection is the same straight wire of 58.51 um plus the
+width of the channel between the slices, because the outputs of one slice lie
+in the same order as the inputs of the next. With a 10-um channel the wire is
+about 70 um long. Its delay is a few tens of picoseconds (estimate), well
+inside the 4.5 ns that the ring and scan ports leave to the chip in each mode.
+
+``make twelve-slots`` runs 12 copies of the block's RTL on one ring in this
+order. Every copy is connected alike, with no parameter or tie-off of its
+own. The host loads rows of all six macros and the 16 file entries of slices 0,
+6 and 11, reads the entries back over the ring and compares every macro row of
+all 12 slices with what was loaded. The ring has no read of an SRAM row, so
+these rows are read from the macro models. A model of each slice's ring
+register checks every word at every ``ring_out``, and the host checks that each
+word returns 12 cycles after it left. The check then asserts ``ring_rst_n`` of
+slice 6 alone while three frames pass it. The frame to slice 3 is executed, the
+frame to slice 11 is cut and flagged there with ``frame_error``, and the frame
+to slice 9 is lost. The other slices keep their SRAM contents, file entries,
+return words and ring status, and slice 6 loses only its ring status and return
+word. A second ring reset of slice 6 is followed by a FETCH whose header reaches
+the slice in its first working cycle, and by a WRITE_ROW right behind it.
+``make twelve-slots-case`` gives slices 6 and 7 the same position in the ring
+and expects the check to fail. Both run in CI and after the sign-off. The
+stream is idle in this check, and no core reset is applied.
 
 Port budgets
 ------------
@@ -156,9 +230,9 @@ Each clock enters at its pin near the middle of the south edge.
 independently of each other and in any slice, because each slice synchronizes
 them itself. Hold each low for at least 80 ns with both clocks running. After a
 core reset the core waits 63 ``clk`` cycles before it accepts a ring request, so
-that the ring side has seen the reset first. This holds for a ``ring_clk`` of
-about 80 MHz or more. A core
-reset refuses ring requests to its slice, and a ring reset cuts the frames that
+that the ring side has seen the reset first. The outcomes hold at the clock
+relations in the Readout discriminator interface, section Bridge clocks, which
+allow no slower ``clk`` in ``func``. A core reset refuses ring requests to its slice, and a ring reset cuts the frames that
 pass its slice. The Readout discriminator interface, section Resets, gives
 each outcome.
 
@@ -170,14 +244,32 @@ L. Feed them from above, with a bump or strap pitch that keeps your grid's drop
 to the pins within your share of the limit.
 
 The IR-drop limit is shared between the levels, because their drops add. The
-block keeps its static drop, from its M9 pins to its cells, within 3% of the
-supply on each rail. The drop of the chip's grid up to those pins comes on top.
-Allot the block its share of the chip's limit and hold your grid to the rest.
-Sign-off feeds the block at every one of its M9 pins and measures 0.77% of
-drop at the workload (run 07 in the run records), which leaves 2.2% of a 3%
-chip limit to your grid up to those pins.
-The block's measured drop and power are in its run records. The sign-off adds
-4 mW for each 256x128 macro and 2.5 mW for each 256x64 macro, 21 mW in all.
+block keeps its static drop, from its M9 pins to its cells, within half of the
+3% limit, 1.5% (10.5 mV) on each rail, and leaves the other half to your grid up
+to those pins. Sign-off feeds the block at every one of its M9 pins and measures
+0.71% on ``VDD`` and 0.63% on ``VSS`` at the workload (run 11 in the run
+records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Power at the workload, TT (estimate)
+     - One slice
+     - 12 slices
+   * - Total
+     - 51.8 mW
+     - 622 mW
+   * - SRAM macros
+     - 38.3 mW
+     - 460 mW
+   * - Leakage
+     - 0.79 mW
+     - 9.5 mW
+
+The figures come from the sustained workload run (run 11). The SRAM power is
+what their typical views and the stated 4 mW for each 256x128 and 2.5 mW for
+each 256x64 give, so the totals are estimates.
 
 Hand-off views
 --------------
@@ -208,13 +300,26 @@ Hand-off views
    * - SDC
      - ``discriminator_func.sdc`` and ``discriminator_shift.sdc``, one
        resolved constraint set for each mode
+   * - Outline
+     - ``discriminator_outline.def``, the rectilinear DIEAREA of the L with
+       all pins, and nothing else
+   * - File report
+     - ``discriminator_file_report.txt``, the accumulator file's fence and its
+       share of the placeable area, the file's cells inside and outside it and
+       their contiguity, and the worst setup and hold slack of each of its ten
+       ports at SS and FF with its endpoint count, on the sign-off's parasitics
 
-``make views`` writes them to ``build/discriminator/handoff/``. The Liberty
+``make views`` writes them to ``build/discriminator/handoff/`` from the
+signed-off layout, and ``make signoff`` runs it after the sign-off. The view
+check reads the abstract, the outline and the three Liberty files back and
+compares their pins with the netlist's ports. The Liberty
 models include the block's own 5% OCV and the SRAMs' 10% derate, so do not
 derate the block's arcs again at chip level. The technology LEF has no overlap
 layer, so a chip-level placer sees only the bounding box and takes the
 demodulator in the notch as an overlap. Place the demodulator with that
-overlap allowed, or check the notch with the abstract's obstructions.
+overlap allowed. The abstract's obstructions cover the L only, on M1 to M9,
+so the notch carries none, and the outline DEF gives the L itself for a
+placer or a check that reads a rectilinear outline.
 
 The SRAM macros have typical-only timing views, which the block derates by 10%.
 Liberty arcs that pass an SRAM therefore rest on an estimate.
@@ -246,3 +351,12 @@ these steps for each slice:
 A core reset keeps the SRAM contents, and you need not reload after it. After a
 ring reset, write again the rows that were being loaded, because the ring has no
 read of an SRAM row.
+
+Not run
+-------
+
+No chip-level flow has read these views, and no chip-level timing of the 12
+slices has been run. Scan is checked by a shift simulation through all eight
+chains of the routed netlist. No capture patterns have been generated or
+simulated. The SRAM timing and power rest on typical-only views and are
+estimates.

@@ -99,10 +99,42 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 4,407
      - ``05_signoff_pass.rst``
 
-The RTL is frozen at ``c64391c`` and the outline at ``1e05701``. Later RTL
+   * - 09
+     - ``edb0821``
+     - seven global routes of the second outline
+     - +17.4
+     - 0
+     - +3.4
+     - 2 (attempt 7)
+     -
+     - 4,366 (placed)
+     - ``09_second_outline.rst``
+   * - 10
+     - ``edb0821``
+     - full sign-off of the second outline, record check failed
+     - +35.3
+     - 0
+     - +3.6
+     - 2
+     - 0
+     - 4,417
+     - ``10_second_outline_signoff.rst``
+   * - 11
+     - ``0796ac0``
+     - clean rebuild, PASS, ``--record``
+     - +35.3
+     - 0
+     - +3.6
+     - 2
+     - 0
+     - 4,417
+     - ``10_second_outline_signoff.rst``
+
+The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
+and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
 changes need a reason from a report, a review or a failing test.
 
-``signoff.csv`` holds the main figures of run 07, as the sign-off command's ``--record`` wrote them, which the sign-off's record
+``signoff.csv`` holds the main figures of run 11, as the sign-off command's ``--record`` wrote them, which the sign-off's record
 check compares with each later run. ``discriminator_placed.png`` and
 ``discriminator_routed.png`` show the placed layout and the layout after the
-ECO.
+ECO of the second outline (run 11).

@@ -4,18 +4,18 @@ discriminator,bench_mac_lanes,8
 discriminator,bench_stride_cycles,32
 discriminator,bench_workload_end_ns,311696
 discriminator,bench_workload_start_ns,307550
-discriminator,cell_area_um2,4407.36
-discriminator,core_area_um2,32602
-discriminator,die_area_um2,32994.5
+discriminator,cell_area_um2,4417.32
+discriminator,core_area_um2,29117.9
+discriminator,die_area_um2,29487.7
 discriminator,excepted_endpoints,716
 discriminator,exceptions,13
-discriminator,hold_slack_ns,0.003901
+discriminator,hold_slack_ns,0.00358
 discriminator,latency_beyond_stride,48
 discriminator,max_delays_ns,11
 discriminator,period_ns,1
-discriminator,power_mw,51.7316
-discriminator,setup_slack_ns,0.030578
+discriminator,power_mw,51.8332
+discriminator,setup_slack_ns,0.035288
 discriminator,stride_lane_cycles,256
 discriminator,synth_cells,24058
 discriminator,timed_endpoints,24130
-discriminator,wire_length_um,309857
+discriminator,wire_length_um,297319
