@@ -130,6 +130,17 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 4,417
      - ``10_second_outline_signoff.rst``
 
+   * - 12
+     - ``92ea4c6``
+     - release run on run 11's layout, PASS
+     - +35.3
+     - 0
+     - +3.6
+     - 2
+     - 0
+     - 4,417
+     - ``12_release.rst``
+
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
 changes need a reason from a report, a review or a failing test.
