@@ -596,7 +596,7 @@ Pins
    * - ``dec_valid``, ``dec_final``, ``dec_data``
      - west, M4
      - 0.48
-     - 74 pins from 2.54 to 37.58 um, 5.9 um below the weight columns' halo
+     - 74 pins from 2.51 to 37.55 um (on M4 tracks), 5.9 um below the weight columns' halo
    * - ``ring_in``, ``scan_in``
      - south, M5
      - 0.48
