@@ -135,10 +135,10 @@ set route_start_overflow 2
 # Detailed routing time limit in seconds; a route that has not closed by then is stopped
 set route_time_limit 1800
 
-# Slack in ps under which the ECO on the routed layout mends an end
-# Keep 3 ps of hold, so the ECO's own rerouting cannot undo a fix of under a picosecond
+# Slack in ps under which the ECO on the routed layout mends an end. Hold keeps 8 ps beyond its 8 ps of
+# uncertainty: at 3 ps the second outline signed off with 3.6 ps on a scan input at FF.
 set eco_setup_margin 0
-set eco_hold_margin 3
+set eco_hold_margin 8
 
 # Layouts for the GDS merge. The SRAMs have no layout and stay black boxes with their abstract's pins.
 set klayout_tech $platform_dir/KLayout/asap7.lyt
