@@ -247,7 +247,7 @@ The IR-drop limit is shared between the levels, because their drops add. The
 block keeps its static drop, from its M9 pins to its cells, within half of the
 3% limit, 1.5% (10.5 mV) on each rail, and leaves the other half to your grid up
 to those pins. Sign-off feeds the block at every one of its M9 pins and measures
-0.71% on ``VDD`` and 0.63% on ``VSS`` at the workload (run 11 in the run
+0.71% on ``VDD`` and 0.63% on ``VSS`` at the workload (run 13 in the run
 records).
 
 .. list-table::
@@ -267,7 +267,7 @@ records).
      - 0.79 mW
      - 9.5 mW
 
-The figures come from the sustained workload run (run 11). The SRAM power is
+The figures come from the sustained workload run (run 13). The SRAM power is
 what their typical views and the stated 4 mW for each 256x128 and 2.5 mW for
 each 256x64 give, so the totals are estimates.
 

@@ -141,11 +141,32 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 4,417
      - ``12_release.rst``
 
+   * - 13
+     - ``962c50a``
+     - clean rebuild with the 8-ps hold ECO, PASS, ``--record``
+     - +35.3
+     - 0
+     - +8.2
+     - 2
+     - 0
+     - 4,418
+     - ``13_hold_eco.rst``
+   * - 14
+     - ``962c50a``
+     - release run on run 13's layout, PASS
+     - +35.3
+     - 0
+     - +8.2
+     - 2
+     - 0
+     - 4,418
+     - ``13_hold_eco.rst``
+
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
 changes need a reason from a report, a review or a failing test.
 
-``signoff.csv`` holds the main figures of run 11, as the sign-off command's ``--record`` wrote them, which the sign-off's record
+``signoff.csv`` holds the main figures of run 13, as the sign-off command's ``--record`` wrote them, which the sign-off's record
 check compares with each later run. ``discriminator_placed.png`` and
 ``discriminator_routed.png`` show the placed layout and the layout after the
-ECO of the second outline (run 11).
+ECO of the second outline (run 13).

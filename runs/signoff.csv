@@ -4,18 +4,18 @@ discriminator,bench_mac_lanes,8
 discriminator,bench_stride_cycles,32
 discriminator,bench_workload_end_ns,311696
 discriminator,bench_workload_start_ns,307550
-discriminator,cell_area_um2,4417.32
+discriminator,cell_area_um2,4417.54
 discriminator,core_area_um2,29117.9
 discriminator,die_area_um2,29487.7
 discriminator,excepted_endpoints,716
 discriminator,exceptions,13
-discriminator,hold_slack_ns,0.00358
+discriminator,hold_slack_ns,0.008241
 discriminator,latency_beyond_stride,48
 discriminator,max_delays_ns,11
 discriminator,period_ns,1
-discriminator,power_mw,51.8332
+discriminator,power_mw,51.8336
 discriminator,setup_slack_ns,0.035288
 discriminator,stride_lane_cycles,256
 discriminator,synth_cells,24058
 discriminator,timed_endpoints,24130
-discriminator,wire_length_um,297319
+discriminator,wire_length_um,297322
