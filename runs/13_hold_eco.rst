@@ -48,7 +48,16 @@ The worst hold end is now ``u_matrix_memory.fetch_index[3]`` at FF. IR drop,
 DRC, LVS, coverage and mutants are as in run 11.
 
 Run 14 is the release run of the sign-off command on this layout, from the
-same checkout after the run records were committed, with nothing in
-``signoff/pending``::
+same checkout at ``4e6881c`` after the run records and pictures were
+committed, so no stage was redone. Nothing was in ``signoff/pending``::
 
    signoff run signoff/discriminator.toml --release -j 8 --out build/discriminator/signoff/release
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS discriminator: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check has nothing to compare in a checkout with no locked folder
+beside it. In the working checkout ``signoff run signoff/discriminator.toml
+--only lock`` passed at the same commit.

@@ -152,7 +152,7 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 4,418
      - ``13_hold_eco.rst``
    * - 14
-     - ``962c50a``
+     - ``4e6881c``
      - release run on run 13's layout, PASS
      - +35.3
      - 0
