@@ -4,9 +4,11 @@ package require json
 
 set out [lindex $argv 0]
 set threads [lindex $argv 1]
+set design_file [expr {[llength $argv] > 2 ? [lindex $argv 2] : "design.json"}]
 file mkdir $out
 
-set channel [open design.json]
+puts "bench: $design_file"
+set channel [open $design_file]
 set design [json::json2dict [read $channel]]
 close $channel
 set bench [dict get $design bench]

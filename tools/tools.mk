@@ -33,17 +33,32 @@ STAMP_INPUTS_synth = $(RTL_FILES) tools/synthesize.tcl constraints/func.sdc cons
     /opt/signoff/sdc.tcl $(SLOW_LIBS) $(MACRO_LIBS)
 STAMP_NOTE_synth = $(shell $(SYNTHESIS) --version) $(SYNTH_VT)
 
+# $(call synthesize,FOLDER,SOURCES)
+define synthesize
+	@echo "synthesis: $(DESIGN) into $(1)"
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_SOURCES="$(2)" SYNTH_SDC=constraints/func.sdc \
+	    $(SYNTHESIS) tools/synthesize.tcl > $(1)/synthesis.log 2>&1 \
+	    || { tail -20 $(1)/synthesis.log; exit 1; }
+	@printf 'source %s\n' $(abspath constraints/func.sdc) > $(1)/$(DESIGN).sdc
+	@grep -h "FLOW-040" $(1)/synthesis.log
+	@sed 's/^/synthesis: /' $(1)/summary.txt
+endef
+
 $(SYNTH_NETLIST): $(call stamp,synth)
-	@echo "synthesis: $(DESIGN) into $(SYNTH_DIR)"
-	@rm -rf $(SYNTH_DIR)
-	@mkdir -p $(SYNTH_DIR)
-	@SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
-	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
-	    $(SYNTHESIS) tools/synthesize.tcl > $(SYNTH_DIR)/synthesis.log 2>&1 \
-	    || { tail -20 $(SYNTH_DIR)/synthesis.log; exit 1; }
-	@printf 'source %s\n' $(abspath constraints/func.sdc) > $(SYNTH_DIR)/$(DESIGN).sdc
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synthesis.log
-	@sed 's/^/synthesis: /' $(SYNTH_DIR)/summary.txt
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+
+# Release 1.1, from the patched copy
+ECO_SYNTH_DIR := $(ECO_BLOCK)/1_synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+STAMP_INPUTS_eco_synth = $(ECO_RTL_FILES) tools/synthesize.tcl constraints/func.sdc constraints/common.sdc \
+    /opt/signoff/sdc.tcl $(SLOW_LIBS) $(MACRO_LIBS)
+STAMP_NOTE_eco_synth = $(STAMP_NOTE_synth)
+
+$(ECO_SYNTH_NETLIST): $(call stamp,eco_synth)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
 # Equivalence with the RTL
 EQUIV_BUDGET ?= 1800
@@ -59,8 +74,11 @@ equivalence-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	@$(call prove,$(PLACED_NETLIST),$(BLOCK)/equivalence/3_place)
 
 # Bench in the simulator
-.PHONY: bench
+.PHONY: bench eco-bench
 bench:
 	@tclsh tools/bench.tcl $(BLOCK)/bench $(THREADS)
+
+eco-bench: $(ECO_DESIGN)
+	@tclsh tools/bench.tcl $(ECO_BLOCK)/bench $(THREADS) $(ECO_DESIGN)
 
 include tools/own_checks.mk
