@@ -6,8 +6,10 @@ fault shown by a concrete case worked through the plan, and each was fixed in
 the plan before the RTL was written. Rows O1 to B3 come from the first review,
 rows S1 to S3 from a second reading of the plan, and rows F1 to F5 from the
 review of the second outline, which stacks each lane's weight macros in one
-column so that the L meets the starting utilization. A later change to the
-architecture is reviewed in the same way and adds its rows here.
+column so that the L meets the starting utilization. Rows E1 to E4 come from
+the review of release 1.1, the saturation erasure delivered as an ECO on the
+routed 1.0 layout. A later change to the architecture is reviewed in the same
+way and adds its rows here.
 
 The review of the second outline worked pin rows against face lengths, track
 counts through the SRAM channels and over the macros for the 288 bits of SRAM
@@ -202,3 +204,50 @@ stated outcome, and low when it breaks a rule in a corner case.
        the box is 171.99 um tall and the foot stands at 44.49 um, 5.9 um
        above the last decision pin's clearance.
      - The floorplan check's item on decision pins below the weight columns
+   * - E1. A clip read from the adder's overflow fires when nothing clipped
+     - Window k ends with ``acc[0]`` = 8,000,000, and the next window's first
+       stride has ``rr[0]`` = +500,000. The write-back's adder still adds the
+       old sum and overflows, so flag 0 is set although entry 0 correctly
+       takes 500,000, and tones 0 and 1 report confidence 0 for the whole
+       window. A WRITE_ENTRY cycle with held adder inputs does the same.
+     - high
+     - A flag changes only with a W0 to its entry, through the entry's own
+       clock gate. The stride's restart bit clears it and masks the overflow,
+       and a W1 leaves it as it is.
+     - ``saturation``, with a restart from sums near a bound and a large first
+       row result, and a WRITE_ENTRY near a bound between strides
+   * - E2. A copy or a clear of all 16 flags misses the overlap of strides
+     - Stride n writes entry 15 at X + 17 and decides tones 6 and 7 at X + 37
+       and X + 39, while stride n + 1 starts writing at X + 34. A clear of all
+       flags at the next window's first stride wipes a clip of entry 14 in the
+       final stride before the word with ``dec_final`` is formed, and a copy
+       taken after X + 17 gives tones 0 and 1 the previous stride's flags.
+     - high
+     - The flags follow their entries. Each pair takes the flags of its
+       operand entries in the cycle in which the file returns the operands,
+       and carries them with its tag. An assertion holds that each operand
+       entry's last W0 then came from the pair's own stride.
+     - ``saturation``, with back-to-back windows whose final stride clips
+       entry 14 and a first clip of entry 2 at stride 8, and the assertion in
+       every bench run
+   * - E3. The frozen check would fail on the ECO's own changes
+     - The frozen table excepted only the ECO's new cells, but the ECO removes
+       the 1.0 gates that fed the old confidence inputs, repair may resize 1.0
+       cells, and the new registers join gated clock nets. Each of these fails
+       the frozen placement or clock tree items.
+     - medium
+     - The except list names every removed or resized 1.0 cell and every new
+       register on a 1.0 clock net, each with its cause, and is generated from
+       the ECO's list of changes. Repair holds every 1.0 cell, so none is
+       resized or moved. The ECO's targets bound the counts.
+     - The 1.1 sign-off's frozen check and goals, and the check that the
+       except list matches the ECO's list of changes
+   * - E4. The plan barred a second adder that the timing allows
+     - The plan called the saturating add near-critical and barred a second
+       compare, while W0 closed with +124.8 ps at SS in the 1.0 sign-off, and
+       a copied cone brings its own carry chain.
+     - low
+     - The ECO copies the new registers' cones, carry chain included, and
+       counts their cells in its target. The erasure is applied after the
+       slot register, so the decision paths into the slot do not change.
+     - The 1.1 sign-off's timing

@@ -304,6 +304,25 @@ Each step is exact as written, and the model and the RTL agree bit for bit.
    hypotheses whose bit 0 differs from the winner's. The difference is zero or
    positive and saturates at 255.
 
+Release 1.0 ends here. Release 1.1 adds an erasure of tones whose running sums
+have clipped, so that the QEC decoder gives them no weight:
+
+10. Each entry r has a saturation flag ``sat[r]``. It changes only in a cycle
+    in which the write-back writes entry r through W0. On a window's first
+    stride it becomes 0. On any other stride it becomes 1 when ``sat24`` changed
+    the value, that is when the exact ``acc[r] + rr[r]`` lies outside -2^23 to
+    2^23 - 1, and otherwise it keeps its value. A sum that reaches a bound
+    exactly does not set it.
+11. Tone t is erased in the word of stride n when any flag of its operand
+    entries (2t - 2 to 2t + 3, clamped to 0 to 15) is 1, as the flags stand
+    after stride n's write-back of those entries. An erased tone reports
+    confidence 0. Its decision bit is unchanged.
+
+The flags are not visible on the ring. The first stride of a window cannot
+clip, since ``|rr[r]|`` is at most 2^20, and the write-back's adder may
+overflow on that stride only because it still adds the old sum, which the
+entry does not take. In 1.0 a clipped sum is scored like any other.
+
 Memory rows
 -----------
 
@@ -668,7 +687,11 @@ Requests that meet
    * - W0 and W1 name one entry in one cycle
      - W1 wins and the write-back's value is lost. This does not happen in
        normal operation, because W1 is issued only while the write-back is
-       idle.
+       idle. In 1.1 the entry's flag then keeps its value.
+   * - WRITE_ENTRY and a flag (1.1)
+     - W1 neither sets nor clears the entry's flag, whatever value it writes.
+       The next W0 of a stride that is not a window's first adds to the
+       written value and sets the flag only if that addition clips.
    * - WRITE_ENTRY while a window runs
      - W1 is issued only while the write-back is idle, and a stale sum never
        overwrites the written value. The next stride adds its row result to
@@ -699,6 +722,14 @@ Requests that meet
    * - Scoring of stride n and write-back of stride n + 1 on one entry
      - Ordered by the interlocks. Stride n reads the sums it wrote, and stride
        n + 1 writes an entry only after stride n's last read of it.
+   * - A clip in stride n + 1, or the next window's first stride, while
+       stride n's last tones are scored (1.1)
+     - Never reaches stride n's word. Each tone's erasure is taken with its
+       operands, so a flag set or cleared by a later W0 counts only for the
+       later stride.
+   * - A beat with TLAST dropped by an overrun (1.1)
+     - The youngest buffered stride is marked final, and the next window's
+       first stride clears each flag with its own W0.
    * - A matrix or weight macro read and a loader write in one cycle
      - Cannot happen. The write waits for a cycle without a read.
    * - A sticky event and its clear in one cycle
@@ -751,7 +782,7 @@ A core reset in mid-traffic stops the stream side:
   may still leave in the two cycles before the domain enters reset.
 - STATUS and DROPPED are cleared.
 - The SRAM contents are kept. The accumulator file's entries are cleared
-  to 0.
+  to 0, and in 1.1 their saturation flags too.
 - The block is between windows after the reset. The rest of a window that the
   reset broke is discarded beat by beat (``window_discard``, DROPPED) until a
   beat with stride index 0 starts a new window. A broken window therefore

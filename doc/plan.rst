@@ -218,8 +218,9 @@ checks in the testbench:
   written. The write-back runs in row order, and the operand addresses of the
   band-edge tones are clamped to 0 to 15, never wrapped.
 - The write-back of entry r for stride n + 1 comes only after stride n has
-  issued its last read of entry r. At L = 8 the schedule keeps at least 23
-  cycles between the two, so the RTL has no stall for it, and an assertion
+  issued its last read of entry r. At L = 8 the schedule keeps about 12 cycles
+  between the two at entries 10 and 12 (estimate from the schedule; an earlier
+  issue of this plan gave 23), so the RTL has no stall for it, and an assertion
   holds the order. A change to the schedule must keep that margin or add the
   stall.
 
@@ -282,6 +283,43 @@ one entry in one cycle, W1 wins.
 
 The file's cells sit in one fenced region between the MAC lanes and the scoring
 lanes. The region is at most 12% of the placeable area.
+
+Saturation erasure (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps a saturation flag beside each entry, so that a tone whose
+running sums have clipped reports confidence 0. In 1.0 there are no flags and a
+clipped sum is scored like any other.
+
+Each flag is a register in the file, clocked through its entry's clock gate, so
+it can change only in a cycle that writes the entry. The write-back gives W0 two
+more signals, the stride's restart bit and the adder's overflow. On a W0 the
+flag becomes 0 when the stride restarts the window, and otherwise takes the OR
+of its value and the overflow. On a W1 it keeps its value, and a core reset
+clears it with the entry. The restart bit masks the overflow because the adder
+still adds the old sum on a window's first stride, although the entry takes the
+row result alone.
+
+The erasure of a pair is taken in the lane stage, the cycle in which the file
+returns the pair's operands, as the OR of the flags of the tone's six operand
+entries. It travels as a ninth tag bit through lane A's four stages, is kept
+with the pair's tag in the decide unit and is stored with the tone's slot of
+the word. The confidence bits of an erased slot are forced to 0 between the slot
+register and the output register, so the decision and confidence paths into
+the slot are the same as in 1.0.
+
+The interlocks above give each tone exactly its own stride's flags. Its
+operands are read only after the stride's W0 of entry min(2t + 3, 15), and the
+next stride's W0 of any operand entry comes about 12 cycles after the last
+read at L = 8. No copy of all 16 flags and no clear of all 16 at a window's
+start is made, since the next stride's write-back overlaps the scoring of this
+stride's last tones. An assertion in the score sequencer holds, in every bench
+run, that each operand entry's last W0 at the lane stage came from the pair's
+own stride.
+
+The change adds 29 registers (16 flags, four tag stages, the decide unit's tag
+bit and eight slot bits) and is delivered as an ECO on the routed 1.0 layout,
+described in the integration notes.
 
 Clocks
 ------
