@@ -41,11 +41,18 @@ $(STAMPS)/%.sha256: $$(STAMP_INPUTS_$$*) FORCE
 
 FORCE:
 
+# Release 1.1 builds from a patched copy of the RTL and bench, beside the 1.0 build
+ECO_BLOCK := $(BUILD)/$(DESIGN)_1_1
+ECO_COPY := $(ECO_BLOCK)/copy
+ECO_DESIGN := $(ECO_COPY)/design.json
+ECO_RTL_FILES := $(addprefix $(ECO_COPY)/,$(RTL_FILES))
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
 -include checks/checks.mk
 -include checks/slots.mk
+include eco/eco.mk
 
 # The placement stage writes its DEF and netlist beside its database
 $(PLACED_DEF) $(PLACED_NETLIST): $(BLOCK)/3_place.odb ;
@@ -80,11 +87,13 @@ $(PRE_ECO)/parasitics/SS.spef $(PRE_ECO)/parasitics/FF.spef: $(FINAL_DEF) $(FINA
 	signoff run $(CONFIG) -j $(THREADS) -D layout=6_final --only parasitics --out $(PRE_ECO)
 
 # Add SIGNOFF_FLAGS=--record to renew runs/signoff.csv
-# The project's own checks and the hand-off views follow on the same layout, whatever its verdict
+# The project's own checks and the hand-off views follow on the same layout, whatever its verdict, and
+# then release 1.1's ECO and its sign-off
 signoff: $(SYNTH_NETLIST) $(SIGNED_DEF) $(SIGNED_GDS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BLOCK)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks layout-check twelve-slots twelve-slots-case views || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -100,7 +109,7 @@ ci-early: $(PLACED_DEF)
 ci-check: layout-check layout-check-case
 
 CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
-  twelve-slots twelve-slots-case
+  twelve-slots twelve-slots-case eco-function
 
 ci:
 	@passed=0; failed=0; \

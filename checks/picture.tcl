@@ -26,11 +26,22 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   set group 0
-  foreach patterns $::picture_groups {
+  foreach patterns [expr {[info exists ::env(HIGHLIGHT)] ? {} : $::picture_groups}] {
     foreach pattern $patterns {
       select -type Inst -name $pattern -highlight $group
     }
     incr group
+  }
+
+  # Mark only the cells that a list names, such as an ECO's
+  if {[info exists ::env(HIGHLIGHT)]} {
+    set channel [open $::env(HIGHLIGHT)]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    foreach name $names {
+      select -type Inst -name [string map {[ \\[ ] \\] * \\* ? \\?} $name] -highlight $group
+    }
+    puts "picture: [llength $names] cells of $::env(HIGHLIGHT) marked"
   }
   gui::clear_selections
   puts "picture: writing $::env(PICTURE)"

@@ -5,8 +5,10 @@ SLOTS_CHAIN ?= checks/twelve_slots_chain.sv
 SLOTS_SECONDS ?= 110
 SLOTS_JOBS ?= 4
 SLOTS_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SLOTS_TB ?= tb
 SLOTS_SOURCES = $(RTL_FILES) $(SLOTS_CELLS) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
-  tb/discriminator_model.sv tb/ring_frames.sv tb/discriminator_stimulus.sv $(SLOTS_CHAIN) checks/twelve_slots_tb.sv
+  $(SLOTS_TB)/discriminator_model.sv $(SLOTS_TB)/ring_frames.sv $(SLOTS_TB)/discriminator_stimulus.sv $(SLOTS_CHAIN) \
+  checks/twelve_slots_tb.sv
 
 .PHONY: twelve-slots twelve-slots-case
 

@@ -44,3 +44,14 @@ puts [format "views: %s setup slack %.2f ps, hold slack %.2f ps" $corner [sta::w
 set liberty $handoff_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
 puts "views: wrote $liberty"
+
+# Time the same session on the sign-off's parasitics too, where a sign-off run left them, to show how far
+# the two extractions differ
+set signoff_spef $results_dir/signoff/full/parasitics/$corner.spef
+if {[file exists $signoff_spef]} {
+  read_spef $signoff_spef
+  puts [format "views: %s on the sign-off's parasitics, setup slack %.2f ps, hold slack %.2f ps" $corner \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+} else {
+  puts "views: no sign-off parasitics in $signoff_spef, so the views' extraction is not compared"
+}
