@@ -109,7 +109,7 @@ ci-early: $(PLACED_DEF)
 ci-check: layout-check layout-check-case
 
 CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
-  twelve-slots twelve-slots-case eco-function
+  twelve-slots twelve-slots-case eco-function eco-assertion-case
 
 ci:
 	@passed=0; failed=0; \

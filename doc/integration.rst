@@ -324,6 +324,39 @@ placer or a check that reads a rectilinear outline.
 The SRAM macros have typical-only timing views, which the block derates by 10%.
 Liberty arcs that pass an SRAM therefore rest on an estimate.
 
+The views' SPEF and Liberty come from the layout program's own extraction of
+the routed database, with the kit's rules, in each corner's own session.
+Sign-off extracts its own copy of the layout, read back from the DEF and the
+GDS, and times each corner in a session of its own. On the 1.0 layout the SS
+view's session reads +24.4 ps of setup and the FF view's session +7.0 ps of
+hold, where sign-off reads +35.3 ps and +8.2 ps. The view sessions also time
+themselves on the sign-off's parasitics and print both figures. On those
+parasitics the SS session reads +34.8 ps of setup, so the setup difference lies
+in the extraction. The FF session reads about +7.2 ps of hold on them, so about
+1 ps of the hold difference lies in the session itself, whose constraints leave
+out the ports' driving cells so that the models do not count them. That part
+was not traced further. Both differences make the views the more pessimistic,
+so chip timing on them is safe, and you should not expect the sign-off's slack
+from them (run 20 in the run records gives the figures of both releases).
+
+Release 1.1
+-----------
+
+Release 1.1 reports confidence 0 for a tone whose running sums have clipped,
+which the QEC decoder already reads as a decision of no weight. The decision
+bit, the word's layout, the ring and its registers, the rate and the latency
+bound are those of 1.0. The Readout discriminator interface, section
+Arithmetic, gives the rule.
+
+1.1 is an ECO on the routed 1.0 layout and keeps its outline, pins, pin order,
+placement and clock tree. Its views are written the same way into
+``build/discriminator_1_1/handoff/``. ``make eco-views-same`` compares them with
+1.0's and finds the same abstract size, the same pins with the same shapes, the
+same die area and the same pin places, so each slot takes the 1.1 views without
+change. The obstructions and wiring inside the L differ, and the Liberty arcs
+may differ by a few picoseconds. Take the 1.1 views as a whole, and do not mix
+them with 1.0's.
+
 Loading the SRAMs
 -----------------
 

@@ -118,7 +118,7 @@ eco-twelve-slots: $(ECO_DESIGN)
 
 # Hand-off views of the ECO's layout, beside 1.0's, and the check that the slots take them unchanged
 eco-views: $(ECO_BLOCK)/8_eco.odb
-	@$(MAKE) --no-print-directory views BLOCK=$(ECO_BLOCK) VIEWS_STAGE=8_eco ECO_LAYOUT_BUILT=1
+	@$(MAKE) --no-print-directory views BLOCK=$(ECO_BLOCK) VIEWS_STAGE=8_eco ECO_LAYOUT_BUILT=1 SYNTH_DIR=$(SYNTH_DIR)
 
 eco-views-same:
 	python3 flow/lib/views_same.py $(BLOCK)/handoff $(ECO_BLOCK)/handoff $(DESIGN)
@@ -127,8 +127,8 @@ eco-views-same:
 eco-views-same-case:
 	@mkdir -p $(ECO_BLOCK)/views/cases/handoff
 	@cp $(ECO_BLOCK)/handoff/$(DESIGN)_outline.def $(ECO_BLOCK)/views/cases/handoff/
-	@awk '/^  PIN clk$$/{pin = 1} pin && /RECT/ && !done{$$3 = sprintf("%.3f", $$3 + 0.144); \
-	  $$5 = sprintf("%.3f", $$5 + 0.144); done = 1} /^  END clk$$/{pin = 0} {print}' \
+	@awk '/^  PIN clk$$/{pin = 1} pin && $$1 == "RECT" && !done{$$2 = sprintf("%.3f", $$2 + 0.144); \
+	  $$4 = sprintf("%.3f", $$4 + 0.144); done = 1} /^  END clk$$/{pin = 0} {print}' \
 	  $(ECO_BLOCK)/handoff/$(DESIGN).lef > $(ECO_BLOCK)/views/cases/handoff/$(DESIGN).lef
 	@if python3 flow/lib/views_same.py $(BLOCK)/handoff $(ECO_BLOCK)/views/cases/handoff $(DESIGN) \
 	  > $(ECO_BLOCK)/views/cases/same.log 2>&1; then \
@@ -142,6 +142,23 @@ eco-signoff: $(ECO_SYNTH_NETLIST) $(ECO_BLOCK)/8_eco.def $(ECO_BLOCK)/8_eco.gds
 	@status=0; \
 	$(MAKE) --no-print-directory eco-except-check || status=1; \
 	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_BLOCK)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks eco-layout-check eco-twelve-slots eco-views eco-views-same \
-	  eco-views-same-case || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks eco-layout-check eco-twelve-slots eco-assertion-case eco-views \
+	  eco-views-same eco-views-same-case || status=1; \
 	exit $$status
+
+# The erasure's assertion must fail when scoring runs at half rate, since the next stride's write-back
+# then reaches a tone's operand entries before the tone takes their flags
+ECO_CASE := $(ECO_BLOCK)/cases/half_rate_scoring
+.PHONY: eco-assertion-case
+eco-assertion-case: $(ECO_DESIGN)
+	@echo "eco-assertion-case: scoring at half rate"
+	@rm -rf $(ECO_CASE)
+	@mkdir -p $(ECO_CASE)
+	@cp -r $(ECO_COPY)/rtl $(ECO_COPY)/tb $(ECO_CASE)/
+	@patch --quiet -p1 -d $(ECO_CASE) < tests/cases/half_rate_scoring/half_rate.patch
+	@python3 eco/design_copy.py design.json $(ECO_CASE) --plusargs +test=saturation > $(ECO_CASE)/design.json
+	@if tclsh tools/bench.tcl $(ECO_CASE)/bench $(THREADS) $(ECO_CASE)/design.json > $(ECO_CASE)/bench.log 2>&1; then \
+	  cat $(ECO_CASE)/bench.log; echo "eco-assertion-case: the late flags went unnoticed"; exit 1; fi
+	@grep -q -r 'Scope: .*flags_of_own_stride' $(ECO_CASE)/bench \
+	  || { cat $(ECO_CASE)/bench.log; echo "eco-assertion-case: the bench failed for another reason"; exit 1; }
+	@echo "eco-assertion-case: flags_of_own_stride caught the late flags"
