@@ -64,15 +64,17 @@ sim: bench
 
 synth: $(SYNTH_NETLIST)
 
-# Hand-computed cases of the reference model
-MODEL_TEST_DIR := $(BLOCK)/model_test
+# Hand-computed cases of the reference model, of 1.0 or, with MODEL_TB, of another copy
+MODEL_TEST_DIR ?= $(BLOCK)/model_test
+MODEL_TB ?= tb
 .PHONY: model-test
 model-test:
-	@echo "model-test: building"
+	@echo "model-test: building from $(MODEL_TB)"
 	@mkdir -p $(MODEL_TEST_DIR)
 	@verilator --binary --timing -Wno-fatal --top-module discriminator_model_test --Mdir $(MODEL_TEST_DIR) \
-	    -o model_test tb/discriminator_model.sv tb/ring_frames.sv tb/discriminator_model_test.sv \
-	    > $(MODEL_TEST_DIR)/build.log 2>&1 || { tail -20 $(MODEL_TEST_DIR)/build.log; exit 1; }
+	    -o model_test $(MODEL_TB)/discriminator_model.sv $(MODEL_TB)/ring_frames.sv \
+	    $(MODEL_TB)/discriminator_model_test.sv > $(MODEL_TEST_DIR)/build.log 2>&1 \
+	    || { tail -20 $(MODEL_TEST_DIR)/build.log; exit 1; }
 	@$(MODEL_TEST_DIR)/model_test
 
 # Sign-off
@@ -109,7 +111,7 @@ ci-early: $(PLACED_DEF)
 ci-check: layout-check layout-check-case
 
 CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
-  twelve-slots twelve-slots-case eco-function eco-assertion-case
+  twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case
 
 ci:
 	@passed=0; failed=0; \

@@ -214,8 +214,9 @@ stated outcome, and low when it breaks a rule in a corner case.
      - A flag changes only with a W0 to its entry, through the entry's own
        clock gate. The stride's restart bit clears it and masks the overflow,
        and a W1 leaves it as it is.
-     - ``saturation``, with a restart from sums near a bound and a large first
-       row result, and a WRITE_ENTRY near a bound between strides
+     - ``saturation``, with a first stride from sums at both bounds and a row
+       result of about 1.05 million, and WRITE_ENTRY of values near a bound
+       inside an open window, also swept across a write-back in 1-ns steps
    * - E2. A copy or a clear of all 16 flags misses the overlap of strides
      - Stride n writes entry 15 at X + 17 and decides tones 6 and 7 at X + 37
        and X + 39, while stride n + 1 starts writing at X + 34. A clear of all

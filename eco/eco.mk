@@ -92,8 +92,11 @@ ECO_CONFIG := signoff/$(DESIGN)_1_1.toml
 ECO_SIGNOFF := signoff run $(ECO_CONFIG) -j $(THREADS) -D build=$(BUILD)
 ECO_CHECKS := CHECK_DEF=$(ECO_BLOCK)/8_eco.def CHECK_NETLIST=$(ECO_BLOCK)/8_eco.v CHECK_OUT=$(ECO_BLOCK)/checks \
   CHECK_PARASITICS=$(ECO_BLOCK)/signoff/full/parasitics RTL_FILES="$(ECO_RTL_FILES)"
-.PHONY: eco-function eco-except eco-except-check eco-own-checks eco-layout-check eco-twelve-slots eco-views \
+.PHONY: eco-model-test eco-function eco-except eco-except-check eco-own-checks eco-layout-check eco-twelve-slots eco-views \
   eco-views-same eco-views-same-case eco-signoff
+
+eco-model-test: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory model-test MODEL_TB=$(ECO_COPY)/tb MODEL_TEST_DIR=$(ECO_BLOCK)/model_test
 
 eco-function: $(ECO_DESIGN)
 	$(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(ECO_BLOCK)/signoff/function
