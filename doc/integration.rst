@@ -337,7 +337,7 @@ in the extraction. The FF session reads about +7.2 ps of hold on them, so about
 out the ports' driving cells so that the models do not count them. That part
 was not traced further. Both differences make the views the more pessimistic,
 so chip timing on them is safe, and you should not expect the sign-off's slack
-from them (run 20 in the run records gives the figures of both releases).
+from them (run 21 in the run records gives the figures of both releases).
 
 Release 1.1
 -----------

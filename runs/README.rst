@@ -162,6 +162,67 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 4,418
      - ``13_hold_eco.rst``
 
+   * - 15
+     - ``8bb42b9``
+     - 1.0 clean rebuild as the ECO's start, PASS
+     - +35.3
+     - 0
+     - +8.2
+     - 2
+     - 0
+     - 4,418
+     - ``15_saturation_eco.rst``
+   * - 16
+     - ``9831177``
+     - 1.1 bench on the 1.0 RTL, saturation run failed as it should
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``15_saturation_eco.rst``
+   * - 17
+     - ``8bb42b9`` and patches
+     - 1.1 ECO attempts 1 and 2, routed
+     - +24.4 (flow)
+     - 0
+     - +8.9 (flow)
+     - 0
+     - 0 (router)
+     -
+     - ``15_saturation_eco.rst``
+   * - 18
+     - ``8bb42b9`` and patches
+     - 1.1 ECO attempt 3, sign-off, parasitics, power and IR failed
+     - +35.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,445
+     - ``15_saturation_eco.rst``
+   * - 19
+     - ``8bb42b9`` and patches
+     - 1.1 ECO attempt 4, sign-off stopped after the slew failure
+     - met
+     - 0
+     - met
+     - 0
+     -
+     -
+     - ``15_saturation_eco.rst``
+   * - 20
+     - ``158408a``
+     - 1.1 ECO attempt 5, sign-off, all but the record passed
+     - +35.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,445
+     - ``15_saturation_eco.rst``
+
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
 changes need a reason from a report, a review or a failing test.
