@@ -349,7 +349,12 @@ bound are those of 1.0. The Readout discriminator interface, section
 Arithmetic, gives the rule.
 
 1.1 is an ECO on the routed 1.0 layout and keeps its outline, pins, pin order,
-placement and clock tree. Its views are written the same way into
+placement and clock tree. It adds 279 cells (29 scan flops and 250 gates),
+removes 64 gates and moves or resizes no 1.0 cell. The 16 flags sit in the
+accumulator file's fence. The new flops are stitched into the core chains next
+to their neighbours, so chains 0 to 3 grow from 762, 763, 763 and 762 flops to
+770, 772, 769 and 768, and the chain ports and their order do not change. Allow
+for the longer chains in your test program. Its views are written the same way into
 ``build/discriminator_1_1/handoff/``. ``make eco-views-same`` compares them with
 1.0's and finds the same abstract size, the same pins with the same shapes, the
 same die area and the same pin places, so each slot takes the 1.1 views without
