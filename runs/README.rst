@@ -222,12 +222,27 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      - 4,445
      - ``15_saturation_eco.rst``
+   * - 21
+     - ``7b28511``
+     - clean rebuild of 1.0 and 1.1, both PASS, ``--record``
+     - +35.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,445
+     - ``15_saturation_eco.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
-changes need a reason from a report, a review or a failing test.
+changes need a reason from a report, a review or a failing test. Release 1.1 changes
+the RTL only through the patch in ``eco/``, applied to a copy.
 
-``signoff.csv`` holds the main figures of run 13, as the sign-off command's ``--record`` wrote them, which the sign-off's record
-check compares with each later run. ``discriminator_placed.png`` and
-``discriminator_routed.png`` show the placed layout and the layout after the
-ECO of the second outline (run 13).
+``signoff.csv`` holds the main figures of both releases, as the sign-off
+command's ``--record`` wrote them in run 21, under the names ``discriminator``
+(1.0, the same figures as run 13) and ``discriminator_1_1`` (1.1). Each
+configuration's record check reads its own rows. ``discriminator_placed.png``
+and ``discriminator_routed.png`` show the 1.0 layout as placed and after the
+timing ECO (run 13). ``discriminator_1_1_placed.png`` marks the cells of the
+1.1 ECO as placed before routing, and ``discriminator_1_1_routed.png`` shows the
+routed 1.1 layout (run 21).

@@ -19,3 +19,23 @@ discriminator,stride_lane_cycles,256
 discriminator,synth_cells,24058
 discriminator,timed_endpoints,24130
 discriminator,wire_length_um,297322
+discriminator_1_1,bench_decision_latency_cycles,80
+discriminator_1_1,bench_mac_lanes,8
+discriminator_1_1,bench_stride_cycles,32
+discriminator_1_1,bench_workload_end_ns,311696
+discriminator_1_1,bench_workload_start_ns,307550
+discriminator_1_1,cell_area_um2,4444.9
+discriminator_1_1,core_area_um2,29117.9
+discriminator_1_1,die_area_um2,29487.7
+discriminator_1_1,excepted_endpoints,716
+discriminator_1_1,exceptions,13
+discriminator_1_1,hold_slack_ns,0.008074
+discriminator_1_1,latency_beyond_stride,48
+discriminator_1_1,max_delays_ns,11
+discriminator_1_1,period_ns,1
+discriminator_1_1,power_mw,51.8606
+discriminator_1_1,setup_slack_ns,0.035288
+discriminator_1_1,stride_lane_cycles,256
+discriminator_1_1,synth_cells,24388
+discriminator_1_1,timed_endpoints,24246
+discriminator_1_1,wire_length_um,299249
