@@ -217,6 +217,7 @@ stated outcome, and low when it breaks a rule in a corner case.
      - ``saturation``, with a first stride from sums at both bounds and a row
        result of about 1.05 million, and WRITE_ENTRY of values near a bound
        inside an open window, also swept across a write-back in 1-ns steps
+       (run 21)
    * - E2. A copy or a clear of all 16 flags misses the overlap of strides
      - Stride n writes entry 15 at X + 17 and decides tones 6 and 7 at X + 37
        and X + 39, while stride n + 1 starts writing at X + 34. A clear of all
@@ -229,8 +230,8 @@ stated outcome, and low when it breaks a rule in a corner case.
        and carries them with its tag. An assertion holds that each operand
        entry's last W0 then came from the pair's own stride.
      - ``saturation``, with back-to-back windows whose final stride clips
-       entry 14 and a first clip of entry 2 at stride 8, and the assertion in
-       every bench run
+       entry 14 and a first clip of entry 2 at stride 8, the assertion in every
+       bench run, and the assertion's case with scoring at half rate (run 21)
    * - E3. The frozen check would fail on the ECO's own changes
      - The frozen table excepted only the ECO's new cells, but the ECO removes
        the 1.0 gates that fed the old confidence inputs, repair may resize 1.0
@@ -242,7 +243,7 @@ stated outcome, and low when it breaks a rule in a corner case.
        the ECO's list of changes. Repair holds every 1.0 cell, so none is
        resized or moved. The ECO's targets bound the counts.
      - The 1.1 sign-off's frozen check and goals, and the check that the
-       except list matches the ECO's list of changes
+       except list matches the ECO's list of changes (run 21)
    * - E4. The plan barred a second adder that the timing allows
      - The plan called the saturating add near-critical and barred a second
        compare, while W0 closed with +124.8 ps at SS in the 1.0 sign-off, and
@@ -251,4 +252,4 @@ stated outcome, and low when it breaks a rule in a corner case.
      - The ECO copies the new registers' cones, carry chain included, and
        counts their cells in its target. The erasure is applied after the
        slot register, so the decision paths into the slot do not change.
-     - The 1.1 sign-off's timing
+     - The 1.1 sign-off's timing, with W0 at +115.0 ps at SS (run 21)

@@ -207,3 +207,16 @@ view reads +24.4 ps of setup on its own extraction and +34.8 ps on the
 sign-off's parasitics, and the FF view +7.0 ps of hold on its own and +7.2 ps
 on the sign-off's, against the sign-off's +35.3 ps and +8.2 ps (1.0) or
 +8.1 ps (1.1).
+
+Run 22 is the release run of the sign-off command on the 1.1 layout, from the
+same checkout at ``a002226`` after the record rows were committed, so no stage
+was redone. Nothing was in ``signoff/pending``::
+
+   signoff run signoff/discriminator_1_1.toml --release -j 8 --out build/discriminator_1_1/signoff/release
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 106 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS discriminator_1_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults

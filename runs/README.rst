@@ -232,6 +232,16 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      - 4,445
      - ``15_saturation_eco.rst``
+   * - 22
+     - ``a002226``
+     - 1.1 release run on run 21's layout, PASS
+     - +35.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,445
+     - ``15_saturation_eco.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
