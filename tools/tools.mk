@@ -29,8 +29,10 @@ lint: $(RTL_FILES)
 # Synthesis
 SYNTH_DIR := $(BLOCK)/1_synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+# The functional constraints, the 1.0 file unless a grade names its own, which reads 1.0's
+FUNC_SDC ?= constraints/func.sdc
 STAMP_INPUTS_synth = $(RTL_FILES) tools/synthesize.tcl constraints/func.sdc constraints/common.sdc \
-    /opt/signoff/sdc.tcl $(SLOW_LIBS) $(MACRO_LIBS)
+    /opt/signoff/sdc.tcl $(SLOW_LIBS) $(MACRO_LIBS) $(filter-out constraints/func.sdc,$(FUNC_SDC))
 STAMP_NOTE_synth = $(shell $(SYNTHESIS) --version) $(SYNTH_VT)
 
 # $(call synthesize,FOLDER,SOURCES)
@@ -39,10 +41,10 @@ define synthesize
 	@rm -rf $(1)
 	@mkdir -p $(1)
 	@SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
-	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_SOURCES="$(2)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_SOURCES="$(2)" SYNTH_SDC=$(FUNC_SDC) \
 	    $(SYNTHESIS) tools/synthesize.tcl > $(1)/synthesis.log 2>&1 \
 	    || { tail -20 $(1)/synthesis.log; exit 1; }
-	@printf 'source %s\n' $(abspath constraints/func.sdc) > $(1)/$(DESIGN).sdc
+	@printf 'source %s\n' $(abspath $(FUNC_SDC)) > $(1)/$(DESIGN).sdc
 	@grep -h "FLOW-040" $(1)/synthesis.log
 	@sed 's/^/synthesis: /' $(1)/summary.txt
 endef
