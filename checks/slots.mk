@@ -6,6 +6,7 @@ SLOTS_SECONDS ?= 110
 SLOTS_JOBS ?= 4
 SLOTS_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SLOTS_TB ?= tb
+SLOTS_ARGS ?=
 SLOTS_SOURCES = $(RTL_FILES) $(SLOTS_CELLS) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
   $(SLOTS_TB)/discriminator_model.sv $(SLOTS_TB)/ring_frames.sv $(SLOTS_TB)/discriminator_stimulus.sv $(SLOTS_CHAIN) \
   checks/twelve_slots_tb.sv
@@ -27,7 +28,8 @@ $(SLOTS_MODEL): $(SLOTS_SOURCES)
 # Run them under a time limit
 twelve-slots: $(SLOTS_MODEL)
 	@start=$$(date +%s); \
-	timeout $(SLOTS_SECONDS) $(SLOTS_OUT)/model/twelve_slots +verilator+error+limit+1000 > $(SLOTS_OUT)/simulation.log 2>&1; \
+	timeout $(SLOTS_SECONDS) $(SLOTS_OUT)/model/twelve_slots +verilator+error+limit+1000 $(SLOTS_ARGS) \
+	    > $(SLOTS_OUT)/simulation.log 2>&1; \
 	status=$$?; \
 	grep -E '^twelve-slots:|TWELVE SLOTS|%Error' $(SLOTS_OUT)/simulation.log | head -60; \
 	echo "twelve-slots: ran in $$(( $$(date +%s) - start )) s with exit $$status, log $(SLOTS_OUT)/simulation.log"; \

@@ -239,7 +239,13 @@ module twelve_slots_tb;
   logic clk = 0;
   logic ring_clk = 0;
 
-  always #0.5 clk = ~clk;
+  // The core clock's period, 1 ns unless +period_ns gives a grade's
+  real clk_period_ns = 1.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
 
   initial begin
     #0.37;

@@ -1,7 +1,11 @@
 # Functional mode
 
-# Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# Clocks. The core clock's period is 1000 ps, unless a grade's own file sets clk_period_ps before it
+# reads this one.
+if {![info exists clk_period_ps]} {
+    set clk_period_ps 1000
+}
+create_clock -name clk -period $clk_period_ps [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Hold scan shift and the reset bypass off, as in operation

@@ -5,19 +5,24 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v))
 
 .PHONY: eco-copy
 
-# Copy the RTL and bench, patch them, and point a design description at the copy
+# Copy the RTL and bench, patch them, and point a design description at the copy:
+# $(call patched_copy,FOLDER,PATCHES,MORE DESCRIPTION OPTIONS)
+define patched_copy
+	@echo "copy: patching a copy in $(1)"
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp --parents $(ECO_SOURCES) $(1)/
+	@for patch in $(2); do \
+	    patch --quiet --forward --no-backup-if-mismatch -p1 -d $(1) < $$patch \
+	    || { echo "copy: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 eco/design_copy.py design.json $(1) $(3) > $(1)/design.json.new
+	@mv $(1)/design.json.new $(1)/design.json
+endef
+
 STAMP_INPUTS_eco_copy = $(ECO_SOURCES) design.json $(ECO_PATCHES) eco/design_copy.py
 $(ECO_DESIGN): $(call stamp,eco_copy)
-	@echo "eco-copy: patching a copy in $(ECO_COPY)"
-	@rm -rf $(ECO_COPY)
-	@mkdir -p $(ECO_COPY)
-	@cp --parents $(ECO_SOURCES) $(ECO_COPY)/
-	@for patch in $(ECO_PATCHES); do \
-	    patch --quiet --forward --no-backup-if-mismatch -p1 -d $(ECO_COPY) < $$patch \
-	    || { echo "eco-copy: $$patch does not apply"; exit 1; }; \
-	done
-	@python3 eco/design_copy.py design.json $(ECO_COPY) > $@.new
-	@mv $@.new $@
+	$(call patched_copy,$(ECO_COPY),$(ECO_PATCHES))
 
 $(ECO_RTL_FILES): $(ECO_DESIGN) ;
 
@@ -126,19 +131,23 @@ eco-views: $(ECO_BLOCK)/8_eco.odb
 eco-views-same:
 	python3 flow/lib/views_same.py $(BLOCK)/handoff $(ECO_BLOCK)/handoff $(DESIGN)
 
-# The check must fail on a 1.1 abstract with one pin moved by a track
-eco-views-same-case:
-	@mkdir -p $(ECO_BLOCK)/views/cases/handoff
-	@cp $(ECO_BLOCK)/handoff/$(DESIGN)_outline.def $(ECO_BLOCK)/views/cases/handoff/
+# The check must fail on an abstract with one pin moved by a track: $(call views_same_case,BLOCK)
+define views_same_case
+	@mkdir -p $(1)/views/cases/handoff
+	@cp $(1)/handoff/$(DESIGN)_outline.def $(1)/views/cases/handoff/
 	@awk '/^  PIN clk$$/{pin = 1} pin && $$1 == "RECT" && !done{$$2 = sprintf("%.3f", $$2 + 0.144); \
 	  $$4 = sprintf("%.3f", $$4 + 0.144); done = 1} /^  END clk$$/{pin = 0} {print}' \
-	  $(ECO_BLOCK)/handoff/$(DESIGN).lef > $(ECO_BLOCK)/views/cases/handoff/$(DESIGN).lef
-	@if python3 flow/lib/views_same.py $(BLOCK)/handoff $(ECO_BLOCK)/views/cases/handoff $(DESIGN) \
-	  > $(ECO_BLOCK)/views/cases/same.log 2>&1; then \
-	  cat $(ECO_BLOCK)/views/cases/same.log; echo "views-same: the moved pin went unnoticed"; exit 1; fi
-	@grep -q 'pin clk' $(ECO_BLOCK)/views/cases/same.log \
-	  || { cat $(ECO_BLOCK)/views/cases/same.log; echo "views-same: failed for another reason"; exit 1; }
+	  $(1)/handoff/$(DESIGN).lef > $(1)/views/cases/handoff/$(DESIGN).lef
+	@if python3 flow/lib/views_same.py $(BLOCK)/handoff $(1)/views/cases/handoff $(DESIGN) \
+	  > $(1)/views/cases/same.log 2>&1; then \
+	  cat $(1)/views/cases/same.log; echo "views-same: the moved pin went unnoticed"; exit 1; fi
+	@grep -q 'pin clk' $(1)/views/cases/same.log \
+	  || { cat $(1)/views/cases/same.log; echo "views-same: failed for another reason"; exit 1; }
 	@echo "views-same: the moved clk pin was caught"
+endef
+
+eco-views-same-case:
+	$(call views_same_case,$(ECO_BLOCK))
 
 # Add SIGNOFF_FLAGS=--record to renew the 1.1 rows of runs/signoff.csv
 eco-signoff: $(ECO_SYNTH_NETLIST) $(ECO_BLOCK)/8_eco.def $(ECO_BLOCK)/8_eco.gds

@@ -124,3 +124,10 @@ $(LAYOUT_PICTURE): $(BLOCK)/3_place.odb checks/picture.tcl
 	$(LAYOUT_ENV) DEF=$(BLOCK)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit checks/picture.tcl
 	magick $@ -colors 32 $@
+
+# Setup slack by path class at a stage, 3_place unless CLASS_STAGE names another
+CLASS_STAGE ?= 3_place
+.PHONY: path-classes
+path-classes: $(BLOCK)/$(CLASS_STAGE).odb
+	@$(LAYOUT_ENV) CLASS_STAGE=$(CLASS_STAGE) $(PNR_BATCH) $(FLOW_DIR)/lib/path_classes.tcl 2>&1 \
+	  | tee $(BLOCK)/logs/path_classes_$(CLASS_STAGE).log | grep '^classes:'

@@ -48,6 +48,15 @@ check_placement
 file delete $congestion_report
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 set overflow [overflow_count $congestion_report]
+
+# The incremental route spends fewer rounds on overflow than the first. Where it leaves more overflowing
+# places than detailed routing may start from, route every net again with the first route's rounds.
+if {$overflow > $route_start_overflow} {
+  puts "route: $overflow overflowing places after the incremental route; routing every net again"
+  file delete $congestion_report
+  global_route -allow_congestion -congestion_iterations $congestion_iterations -congestion_report_file $congestion_report
+  set overflow [overflow_count $congestion_report]
+}
 global_connect
 
 # Antennas, which the kit's rules may leave nothing to do for

@@ -28,7 +28,10 @@ foreach corner $view_corners {
 # Read the mode's constraints with the clocks propagated, and write them out as one file of plain
 # commands, with the files that they source and the port budgets' reference pins resolved
 set ::clock_tree_built 1
-set ::env(SDC_FILE) [file dirname $::env(SDC_FILE)]/$mode.sdc
+# The functional mode's file is the flow's own, which a grade names; other modes lie beside it.
+if {$mode ne "func"} {
+  set ::env(SDC_FILE) [file dirname $::env(SDC_FILE)]/$mode.sdc
+}
 read_timing
 set sdc $handoff_dir/${design}_$mode.sdc
 write_sdc -no_timestamp -digits 4 $sdc
