@@ -244,6 +244,7 @@ module twelve_slots_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    $display("twelve-slots: clk at %0.3f ns, ring_clk at 10.000 ns", clk_period_ns);
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 

@@ -8,8 +8,10 @@ rows S1 to S3 from a second reading of the plan, and rows F1 to F5 from the
 review of the second outline, which stacks each lane's weight macros in one
 column so that the L meets the starting utilization. Rows E1 to E4 come from
 the review of release 1.1, the saturation erasure delivered as an ECO on the
-routed 1.0 layout. A later change to the architecture is reviewed in the same
-way and adds its rows here.
+routed 1.0 layout. Rows G1 to G5 come from the review of the 1.25 GHz grade
+(release 2.0), which runs release 1.1's function with ``clk`` at 0.8 ns in a
+layout of its own inside 1.0's outline. A later change to the architecture is
+reviewed in the same way and adds its rows here.
 
 The review of the second outline worked pin rows against face lengths, track
 counts through the SRAM channels and over the macros for the 288 bits of SRAM
@@ -253,3 +255,68 @@ stated outcome, and low when it breaks a rule in a corner case.
        counts their cells in its target. The erasure is applied after the
        slot register, so the decision paths into the slot do not change.
      - The 1.1 sign-off's timing, with W0 at +115.0 ps at SS (run 21)
+   * - G1. The ring bridge's hold-off is too short at 0.8 ns
+     - At 0.8 ns the 63-cycle hold-off after a core reset lasts 50.4 ns. After a
+       1-ns ``rst_n`` pulse the ring side drops a request raised at its second
+       edge up to 50 ns later, the falling level reaches the core only in the
+       last hold-off cycle, and with a 99-MHz ring clock or a third
+       synchronizer flop the core executes a WRITE_ROW that the ring side
+       reports as abandoned.
+     - high
+     - The grade widens the hold-off to 127 cycles (101.6 ns). The Readout
+       discriminator interface, section Bridge clocks, states the rule as a
+       ratio of the clocks, at least 5 x f_clk / f_ring + 2 cycles plus
+       margin, which is 64.5 cycles at 1.25 GHz and 100 MHz.
+     - ``reset_holdoff`` in the grade's own testbench, with a short core reset,
+       a ring request in flight at the worst phase and the ring clock 1% slow.
+       The run is built to fail on the 63-cycle hold-off at 0.8 ns.
+   * - G2. The grade's area was judged by row density
+     - The plan found room in a row density of 36%, but the floorplan check
+       holds the starting utilization to 54% within one point, which leaves
+       0.55 x 20,632 - 7,022 = 4,326 um2 of cells after scan, 185 um2 beyond
+       1.1's 4,141 um2. About 1,300 more cells at the average size reach
+       55.1%, and as pipeline scan flip-flops 56.4%.
+     - medium
+     - The grade has a budget of about 185 um2 of cells after scan. Vt swaps,
+       which cost no area, and placement come before any stage, and each
+       stage is counted against the budget. The trial needed no stage and was
+       72 um2 above 1.1 before scan (run 23).
+     - The grade's floorplan check, starting utilization within one point of
+       54%: 54.7%, 4,273 um2 of cells after scan (run 25)
+   * - G3. A write-back stage breaks the fixed offset of interlock 1
+     - Tone 1 issues when R6 reads entry 5 at edge E, its operands are read at
+       E + 3, and W0 of entry 5 lands at E + 2. One stage in the write-back
+       moves W0 to E + 3 with no slack, and a second to E + 4, where tone 1
+       reads the previous stride's sum and flag.
+     - medium
+     - Every cycle added between R6 and W0 delays the count of R6 reads by the
+       same amount, or the interlock is taken from W0, and the write-back's
+       idle signal covers the new stage so that no W1 is lost. The grade adds
+       no stage, and the offset is 1.1's.
+     - The interlock and erasure assertions (``read_after_write_back``,
+       ``write_back_after_reads``, ``flags_of_own_stride``,
+       ``ring_write_outside_merge``) in every bench run, and
+       ``ring_writes_traffic`` in the grade's own testbench, with ring file
+       writes during traffic
+   * - G4. The stage budget at 0.8 ns compared unlike figures
+     - The plan compared a derated 590 ps with 1.0's underated 750 ps and took
+       15 ps of OCV credit from a clock tree not yet shortened. Like for like
+       the grade leaves about 550 ps of logic and wire, a cut of 26%, and a
+       stage cut to 590 ps fails at SS by up to 40 ps, more than 1.0's worst
+       slack.
+     - medium
+     - The plan derives the budget like for like and splits stages at
+       550 ps.
+     - Placed timing at SS at the grade's trial, within 5% of the period:
+       +21.3 ps with no failing endpoint (run 23)
+   * - G5. A moved buffer release fails the locked overrun run
+     - The overrun run needs a final beat 30 to 37 cycles behind the first of
+       a burst to be dropped in some trials and taken in others. 1.1 frees the
+       stride buffer entry at cycle 35, so two cycles added between the matrix
+       read and the MAC lanes drop all eight beats and fail the run on a design
+       that meets the interface.
+     - low
+     - The grade moves the buffer's release by at most one cycle. It adds no
+       stage, and the release stays at cycle 35.
+     - ``overrun`` of the locked testbench, which passes unchanged at 0.8 ns
+       (run 26)

@@ -229,8 +229,8 @@ Each clock enters at its pin near the middle of the south edge.
 ``rst_n`` and ``ring_rst_n`` are active low. You may assert them at any time,
 independently of each other and in any slice, because each slice synchronizes
 them itself. Hold each low for at least 80 ns with both clocks running. After a
-core reset the core waits 63 ``clk`` cycles before it accepts a ring request, so
-that the ring side has seen the reset first. The outcomes hold at the clock
+core reset the core waits 63 ``clk`` cycles (127 in release 2.0) before it
+accepts a ring request, so that the ring side has seen the reset first. The outcomes hold at the clock
 relations in the Readout discriminator interface, section Bridge clocks, which
 allow no slower ``clk`` in ``func``. A core reset refuses ring requests to its slice, and a ring reset cuts the frames that
 pass its slice. The Readout discriminator interface, section Resets, gives
@@ -361,6 +361,44 @@ same die area and the same pin places, so each slot takes the 1.1 views without
 change. The obstructions and wiring inside the L differ, and the Liberty arcs
 may differ by a few picoseconds. Take the 1.1 views as a whole, and do not mix
 them with 1.0's.
+
+Release 2.0, the 1.25 GHz grade
+-------------------------------
+
+Release 2.0 runs 1.1's function with ``clk`` at 1.25 GHz (0.8 ns) for the
+faster QEC controller's feedlines. It is a new netlist and layout, not an ECO,
+in the same L outline, pins, pin order and macro places, and its views are
+written the same way into ``build/discriminator_1250mhz/handoff/``.
+``make grade-views-same`` finds the same abstract size, the same pins with the
+same shapes, the same die area and the same pin places as 1.0's (run 25), so
+the faster controller's 12 slots take the grade's views with the same
+abstract. Its Liberty views carry the 0.8 ns arcs: take the grade's views as a
+whole, and mix them with no other release's.
+
+What the faster slots need:
+
+- ``clk`` at 0.8 ns in ``func``, with the same 30 ps setup and 8 ps hold
+  uncertainty; ``ring_clk`` and the ``shift`` mode stay at 10 ns. The port
+  budgets are the same in ns (stream inputs 350 ps, decisions 500 ps, ring
+  4.5 ns), so they take larger shares of the period: keep the demodulator's
+  and the decoder's sides within them.
+- After a core reset the core waits 127 ``clk`` cycles (101.6 ns) before it
+  accepts a ring request. The hold-off must outlast the ring side's drop of an
+  abandoned request, five ring cycles, plus the request synchronizer's two
+  cycles: at least 5 x f(clk) / f(ring_clk) + 2 cycles, 64.5 at 1.25 GHz and
+  100 MHz. The 127 cycles hold for a ``clk`` up to about 24 times
+  ``ring_clk``'s rate; a slower ring clock than that breaks the reset outcomes
+  of the Readout discriminator interface, section Resets.
+- The decision word follows the final beat of a window by at most 80 cycles,
+  64 ns, against the bound of 88 cycles (70.4 ns); a stride takes 32 cycles,
+  25.6 ns (run 26).
+- Power at the workload is 65.6 mW at TT for one slice, 787 mW for twelve, with
+  the SRAMs taken at 5.0 mW for each 256x128 and 3.125 mW for each 256x64, 1.25
+  times 1.0's, since they make the same accesses a cycle. The static drop from
+  the block's M9 pins is 0.92% on ``VDD`` and 0.78% on ``VSS``, within the
+  block's half of the 3% limit (run 25).
+- Scan: eight chains as in 1.0, 767 flops on each core chain and 250 on the
+  ring chain (run 25). The chain ports and their order do not change.
 
 Loading the SRAMs
 -----------------

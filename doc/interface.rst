@@ -8,6 +8,11 @@ accumulator file and registers, and the status that the host reads back. This
 page gives what you see at every port and register, the exact arithmetic, and the
 outcome wherever two requests meet on one address or resource.
 
+The page holds for releases 1.0 and 1.1 and for the 1.25 GHz grade (release
+2.0). The grade has release 1.1's function, ports and registers, and runs
+``clk`` at 1.25 GHz in ``func``. Figures in cycles hold for all of them. Where a
+time in ns follows ``clk``, it is given for both clock rates.
+
 Ports
 -----
 
@@ -24,7 +29,8 @@ Ports
      - in
      - 1
      - 
-     - Core clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
+     - Core clock, 1.0 GHz in ``func`` (1.25 GHz in the 1.25 GHz grade),
+       100 MHz in ``shift``
    * - ``ring_clk``
      - in
      - 1
@@ -120,7 +126,8 @@ are 0 whenever ``dec_valid`` is 0 and while the core domain is in reset.
    * - ``func``
      - 0
      - 0
-     - ``clk`` 1.0 GHz, ``ring_clk`` 100 MHz
+     - ``clk`` 1.0 GHz (1.25 GHz in the 1.25 GHz grade), ``ring_clk``
+       100 MHz
    * - ``shift``
      - 1
      - 1
@@ -167,12 +174,13 @@ index.
 Rate and latency
 ~~~~~~~~~~~~~~~~
 
-At L = 8 the block sustains one stride every 32 cycles. When beats
-are at least 32 cycles apart no beat is ever dropped. Closer beats are taken
-while one of the two stride-buffer entries is free, and a beat that finds both
-full is dropped as an overrun. When beats are at least 32 cycles apart, the word
-with ``dec_final`` is sampled at most 88 rising edges after the edge that sampled
-the final beat.
+At L = 8 the block sustains one stride every 32 cycles, which is 32 ns at
+1.0 GHz and 25.6 ns at 1.25 GHz. When beats are at least 32 cycles apart no
+beat is ever dropped. Closer beats are taken while one of the two stride-buffer
+entries is free, and a beat that finds both full is dropped as an overrun. When
+beats are at least 32 cycles apart, the word with ``dec_final`` is sampled at
+most 88 rising edges after the edge that sampled the final beat, within 88 ns
+at 1.0 GHz and 70.4 ns at 1.25 GHz.
 
 The block is busy from the first accepted beat of a window until its word with
 ``dec_final`` has been sent. STATUS shows this as ``busy``. Load the SRAMs and
@@ -553,6 +561,10 @@ page hold at every such phase, at the frequencies in the table.
      - 1.0 GHz
      - 100 MHz
      - Carries requests at any phase between the clocks
+   * - ``func``, 1.25 GHz grade
+     - 1.25 GHz
+     - 100 MHz
+     - Carries requests at any phase between the clocks
    * - ``shift``
      - 100 MHz
      - 100 MHz
@@ -563,11 +575,49 @@ No other frequency is specified for either clock. A slower ``clk`` in ``func``,
 for example during bring-up, is outside this specification, and the outcomes of
 a core reset under Request in flight need not hold there.
 
-At these frequencies the core enters reset within 3 ns of the fall of
-``rst_n``, while the ring side sees the core reset only from the third
-``ring_clk`` edge after the fall. An acknowledge that the core raised before it
-entered reset therefore reaches the ring side by that edge, and the request
-completes as described under Request in flight.
+At these frequencies the core enters reset within three ``clk`` cycles of the
+fall of ``rst_n`` (3 ns at 1.0 GHz, 2.4 ns at 1.25 GHz), while the ring side
+sees the core reset only from the third ``ring_clk`` edge after the fall. An
+acknowledge that the core raised before it entered reset therefore reaches the
+ring side by that edge, and the request completes as described under Request in
+flight.
+
+After a core reset the core takes no request for a hold-off of H ``clk``
+cycles, counted from the cycle in which the core domain works again. A core
+reset shorter than the ring side's synchronizer delay can end before the ring
+side sees it, and the ring side then abandons a request that it raised in
+between. It drops the request level within five ``ring_clk`` cycles. The
+hold-off outlasts that drop, the two ``clk`` cycles of the request
+synchronizer and the crossing's wire, which is bounded to one ``clk`` period,
+so the core never executes a request that the ring side reports as abandoned.
+With f_clk and f_ring the frequencies of ``clk`` and ``ring_clk`` in ``func``,
+H must meet::
+
+   H >= 5 x f_clk / f_ring + 2, plus margin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 16 20
+
+   * - Release
+     - f_clk / f_ring
+     - Least H
+     - H
+     - Hold-off
+   * - 1.0 and 1.1
+     - 10
+     - 52
+     - 63
+     - 63 ns
+   * - 1.25 GHz grade
+     - 12.5
+     - 64.5
+     - 127
+     - 101.6 ns
+
+The 63 cycles of 1.0 and 1.1 meet the rule only up to a ratio of 12.2, and do
+not serve the 1.25 GHz grade. The grade's 127 cycles meet it up to a ratio of
+25, without margin there.
 
 FETCH
 ~~~~~
@@ -829,7 +879,8 @@ request is one write in one cycle and reset assertion follows a clock edge.
        request.
      - Not executed. The ring side abandons the request when it sees the core
        reset and sets ``core_reset`` and ``abandoned``. After its reset the
-       core takes a new request only after it has seen the request level low.
+       core takes a new request only after it has seen the request level low
+       and its hold-off (Bridge clocks) has ended.
      - The request level falls. If the core had already seen the level, it
        copies the held request word, which the reset leaves unchanged, and
        executes the request whole. Otherwise the request is not executed. No

@@ -321,6 +321,250 @@ The change adds 29 registers (16 flags, four tag stages, the decide unit's tag
 bit and eight slot bits) and is delivered as an ECO on the routed 1.0 layout,
 described in the integration notes.
 
+1.25 GHz grade (release 2.0)
+----------------------------
+
+The 1.25 GHz grade serves a QEC controller that runs the feedline at 1.25 GHz.
+It has release 1.1's function, bit for bit against the same model, in a
+netlist and layout of its own with ``clk`` at 0.8 ns. The outline, pins, pin
+order and macro places are 1.0's, so the faster controller's 12 slots take the
+grade with the same abstract. The bound from a window's final beat to its
+decision word stays 88 cycles, which is 70.4 ns instead of 88 ns.
+
+The rest of this plan holds for the grade, except for the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - 1.25 GHz grade
+   * - Level and sign-off configuration
+     - ``discriminator`` and ``discriminator_1_1``
+     - ``discriminator_1250mhz``, configured in
+       ``signoff/discriminator_1250mhz.toml``, which includes the locked
+       limits in ``signoff/discriminator_1250mhz.limits.toml``
+   * - RTL
+     - ``rtl/``, with the ECO's patch for 1.1
+     - 1.1's RTL with the grade's own patch, which only widens the ring
+       bridge's hold-off
+   * - ``clk`` in ``func``
+     - 1.0 ns
+     - 0.8 ns, with the same uncertainty (30 ps setup, 8 ps hold) and 5% OCV
+   * - ``clk`` in ``shift``, ``ring_clk``
+     - 10 ns
+     - 10 ns
+   * - Port budgets
+     - Stream 350 ps, decisions 500 ps, ring 4.5 ns
+     - The same in ns, and therefore a larger share of the period
+   * - Macro power in the IR-drop analysis
+     - 4.0 mW for each ``fakeram_256x128`` and 2.5 mW for each
+       ``fakeram_256x64``
+     - 5.0 and 3.125 mW, since the macros are accessed as often in each cycle
+       at 1.25 times the rate
+   * - Cell ceiling
+     - 53,000
+     - 56,000
+   * - Outline, pins, pin order, macro places
+     - As under Floorplan
+     - The same. The grade's floorplan is 1.0's.
+   * - Pipeline, stride period, latency bound
+     - As under Pipeline and schedule, 32 cycles per stride and at most 88
+       cycles from the final beat to its word
+     - The same cycles, 25.6 ns per stride and at most 70.4 ns
+   * - Ring bridge hold-off after a core reset
+     - 63 cycles, 63 ns
+     - 127 cycles, 101.6 ns
+   * - File, SLVT cap, IR-drop limit, routing layers, file region
+     - As in this plan
+     - The same
+
+Stage budget at 0.8 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flip-flop, uncertainty and OCV items of the stage budget do not shrink with
+the period, so the logic of a stage loses more than the period's 20%. The
+budget is derived as under Stage budget below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item at SS, 0.63 V, 100 C
+     - ps
+   * - Clock period
+     - 800
+   * - Setup uncertainty
+     - -30
+   * - Scan flip-flop clock to output (105 to 125)
+     - -125
+   * - Scan flip-flop setup
+     - -40
+   * - 5% OCV on the unshared clock path, about 250 ps on each side (estimate)
+     - -25
+   * - Left for logic and wire, derated
+     - 580
+   * - The same before the 5% late derate on the data path
+     - 552
+   * - Budget per stage
+     - about 550
+
+Against 743 ps at 1.0 ns this is a cut of 26%. Stages are split at 550 ps, and
+no credit is taken for a shorter clock tree before one is built. Synthesis
+targets the 0.8 ns clock directly and maps for delay with all three Vt
+flavours, within the cap of 35% SLVT instances.
+
+The port budgets keep their values in ns. Derived in the same way, they leave
+about 380 ps from a stream input to its capture register and about 145 ps from
+a decision register to ``dec_*``. A macro read leaves about 465 ps for the wire
+to its read register. The ring ports keep about 5.3 ns, because ``ring_clk``
+does not change.
+
+Trial at 0.8 ns
+~~~~~~~~~~~~~~~
+
+Before any change to the RTL, release 1.1's RTL was synthesized for 0.8 ns and
+placed on 1.0's floorplan with scan flip-flops, clock gates, OCV and
+uncertainty in (run 23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Synthesis result
+     - Release 1.1
+     - Trial at 0.8 ns
+   * - Cells
+     - 24,394
+     - 25,494
+   * - Standard-cell area before scan (um2)
+     - 3,791
+     - 3,863
+
+After placement the trial met setup at SS with +21.3 ps of slack and no
+failing endpoint. Cell choice and placement therefore reach 0.8 ns, and the
+grade adds no pipeline stage and moves no register. The 8 cycles of latency
+margin below stay unspent, and the hazards that a new stage would bring to the
+interlocks and the stride buffer do not arise.
+
+The floorplan sizes the outline from a fixed cell area, so the grade's outline
+is 1.0's. The grade's own cells after scan must stay within the floorplan
+check's one point (at most 55%), which allows about 185 um2 beyond 1.1's
+4,141 um2. Before scan the trial is 72 um2 above 1.1, and after scan its
+4,273 um2 give a starting utilization of 54.7% (run 25). The IR drop is computed again with the new macro power,
+26.25 mW for the six macros, and the logic's power from the sustained workload
+at 0.8 ns. The figures after scan and routing, among them the utilization, the
+SLVT share and the IR drop, come from the grade's full flow and sign-off
+(run 25).
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The schedule in cycles is 1.1's. In the table, cycle 0 is the clock edge that
+captures the final stride's beat at the port, as under Pipeline and schedule,
+whose estimates give the cycles of each step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Cycles
+     - At 0.8 ns
+     - Step
+   * - 0 to 1
+     - 0 to 0.8 ns
+     - Capture at the notch face and transport to the stride buffer
+   * - 1 to 35
+     - 0.8 to 28.0 ns
+     - Matrix reads and 32 multiply-accumulate cycles
+   * - 36 to 54
+     - 28.8 to 43.2 ns
+     - Write-back of the 16 row results (R6 read, add and saturate, W0 write)
+   * - about 42 to 72
+     - about 33.6 to 57.6 ns
+     - Scoring in tone order, 28 pair issues
+   * - about 73 to 78
+     - about 58.4 to 62.4 ns
+     - Decision pipeline and output register
+
+The locked testbench measures 80 cycles from the final beat to its decision
+word at 0.8 ns, which is 64.0 ns (run 26). The bound is 88 cycles, 70.4 ns, and
+leaves 8 cycles of margin, none of which the grade spends. The stride period is
+32 cycles, 25.6 ns. The same run passes the locked testbench, patched as for
+1.1, unchanged at 0.8 ns (13 of 13 items), with its coverage and mutants. The
+one surviving mutant is 1.0's, in the ring agent.
+
+Interlocks and the erasure
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both interlocks keep their margins in cycles. The score sequencer issues a tone
+from the count of R6 reads, one cycle ahead of the W0 that the tone needs. This
+fixed offset holds because no stage is added between R6 and W0. Between the
+next stride's W0 of an entry and a tone's last read of it, about 12 cycles
+remain at L = 8, 9.6 ns at 0.8 ns. The erasure mask, taken at the lane stage,
+therefore still gives each tone exactly its own stride's flags.
+
+A later stage between R6 and W0 must delay the count of R6 reads by the same
+number of cycles, or interlock 1 must be taken from W0. The write-back's idle
+signal must then cover the new stage, or a W1 can be lost inside the
+read-modify-write. A stage in the MAC lanes or the write-back moves both
+strides alike, but a stage between the file read and the lane stage does not.
+The interlock and erasure assertions in the RTL (among them
+``flags_of_own_stride``) stay in every bench run.
+
+Stride buffer release
+~~~~~~~~~~~~~~~~~~~~~
+
+The stride buffer frees a stride's entry at cycle 35, as in 1.1, which is
+28.0 ns at 0.8 ns. The locked testbench's overrun run sends a final beat 30 to
+37 cycles after the first beat of a burst, and some of those beats must be
+dropped and some taken. The release may therefore move by at most one cycle,
+and any cycle added between the matrix read and the MAC lanes counts. The grade
+moves it by none.
+
+Ring bridge hold-off
+~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the ring bridge holds off requests, so that a request that
+the ring side raised during a short core reset and then abandoned is dropped
+before the core can take it. The ring side drops such a request within five
+``ring_clk`` cycles. The hold-off of H ``clk`` cycles must outlast that drop,
+the request synchronizer's two ``clk`` cycles and the crossing's wire, which
+its constraint bounds to one ``clk`` period. As a ratio of the clocks::
+
+   H >= 5 x f_clk / f_ring + 2, plus margin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 16 20
+
+   * - Release
+     - f_clk / f_ring
+     - Least H
+     - H
+     - Hold-off
+   * - 1.0 and 1.1
+     - 10
+     - 52
+     - 63
+     - 63 ns
+   * - 1.25 GHz grade
+     - 12.5
+     - 64.5
+     - 127
+     - 101.6 ns
+
+At 0.8 ns 1.1's 63 cycles fall short of 64.5, and the core could execute a
+WRITE_ROW that the ring side reports as abandoned. The grade's patch widens
+the counter by one bit to 127 cycles. A ring clock 1% slow together with a
+third synchronizer flop raises the least H to about 66 cycles, well inside 127.
+The 127 cycles meet the rule without margin at a ratio of 25, and serve a core
+clock up to about 24 times the ring clock's rate. The grade's own testbench
+checks the hold-off with a short core reset and a ring request in flight at the
+worst phase, with the ring clock 1% slow. The rule is stated for integration
+in the Readout discriminator interface, section Bridge clocks.
+
 Clocks
 ------
 

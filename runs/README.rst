@@ -242,6 +242,46 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      - 4,445
      - ``15_saturation_eco.rst``
+   * - 23
+     - ``7478c33``
+     - 1.25 GHz grade: trial synthesis, placement and tree at 0.8 ns
+     - +14.2
+     - 0
+     - +10.0
+     -
+     -
+     - 4,273 (after scan)
+     - ``23_grade_1250mhz.rst``
+   * - 24
+     - ``7478c33``
+     - 1.25 GHz grade: three global-route attempts, detailed routing
+     - +21.8
+     - 0
+     - +5.8
+     - 12 (attempt 3)
+     - 0 (router)
+     -
+     - ``23_grade_1250mhz.rst``
+   * - 25
+     - ``7478c33``
+     - 1.25 GHz grade: ECO and full sign-off, record check failed (no row)
+     - +25.8
+     - 0
+     - +8.1
+     - 12
+     - 0
+     - 4,623
+     - ``23_grade_1250mhz.rst``
+   * - 26
+     - ``7478c33``
+     - 1.25 GHz grade: locked bench, coverage and mutants at 0.8 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``23_grade_1250mhz.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL

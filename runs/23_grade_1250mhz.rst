@@ -1,0 +1,209 @@
+Release 2.0, the 1.25 GHz grade
+===============================
+
+The grade runs release 1.1's function with ``clk`` at 0.8 ns, in a netlist and
+layout of its own inside 1.0's outline and pins. Its RTL is 1.1's copy with
+``grade/rtl.patch``, which only widens the ring bridge's core-reset hold-off to
+127 cycles. Runs 23 to 26 were made on the files of ``7478c33`` (runs 23 and 24
+on the working tree that became it), at eight threads, into
+``build/discriminator_1250mhz``. Setup is at SS and hold at FF, in ps.
+
+Run 23: trial at 0.8 ns
+-----------------------
+
+Synthesis of the 1.1 copy against ``constraints/func_1250mhz.sdc``, then the
+1.0 floorplan (outline, macros, pins, file fence), scan swap, placement,
+stitching and repair, and the clock tree, all with OCV and uncertainty as
+signed off. ``make grade-path-classes`` (``flow/lib/path_classes.tcl``) counts
+each endpoint's worst path at SS by class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.1 (run 21)
+     - Grade, run 23
+     - Change
+   * - Synthesized cells
+     - 24,394
+     - 25,494
+     - +4.5%
+   * - Registers
+     - 5,626
+     - 5,627
+     - +1 (hold-off bit)
+   * - Standard-cell area before scan (um2)
+     - 3,790.7
+     - 3,863.0
+     - +72.3
+   * - SLVT share after synthesis
+     - 7.2%
+     - 11.7%
+     -
+   * - Starting utilization (floorplan check)
+     - 54.0% (1.0's start, before the ECO)
+     - 54.7%
+     - 4,273 um2 of cells after scan
+   * - Setup after placement
+     - not recorded
+     - +21.3
+     - no failing endpoint
+   * - Setup, hold after the clock tree
+     - not recorded
+     - +14.2, +10.0
+     - clk mean arrival 203.9 ps at SS
+
+Endpoints within 5% of the period (40 ps) of failing, by class:
+
+.. code-block:: text
+
+   classes: 3_place at SS, period 800 ps, 121 endpoints within 40 ps
+   classes: MAC multipliers              failing     0  within 5%    87  worst   +21.3 ps  gen_lane[6].u_mac_lane.low_product[8]$_DFF_P_/QN -> gen_lane[6].u_mac_lane.gen_row[0].row_sum[31]$_DFF_P_/D
+   classes: scoring multipliers, adders  failing     0  within 5%    34  worst   +21.8 ps  u_score_lane_b.operand[3][4]$_DFF_P_/QN -> u_score_lane_b.high_product[3][19]$_DFF_P_/D
+   classes: 4_cts at SS, period 800 ps, 292 endpoints within 40 ps
+   classes: MAC multipliers              failing     0  within 5%   180  worst   +14.5 ps  gen_lane[3].u_mac_lane.input_sample[15]$_DFF_P_/QN -> gen_lane[3].u_mac_lane.high_product[18]$_DFF_P_/D
+   classes: scoring multipliers, adders  failing     0  within 5%   100  worst   +14.2 ps  u_score_lane_b.weight[0][5]$_DFF_P_/QN -> u_score_lane_b.high_product[0][19]$_DFF_P_/D
+   classes: decide                       failing     0  within 5%    12  worst   +21.2 ps  u_decide.best_even[10]$_DFFE_PP_/QN -> u_decide.g_slot[4].slot[1]$_DFF_P_/D
+
+No endpoint of the write-back to W0, the file reads R0 to R7, the SRAM
+outputs or the ports came within 40 ps. The worst paths are the MAC lanes'
+product and row-sum stages and the scoring lanes' products, each a register
+to register multiply or add inside one unit. Synthesis maps them for delay at
+the 0.8 ns target with all three flavours and sizes them for it, which 1.0's
+1.0 ns target never asked for; that is where the 72 um2 went.
+
+Placed timing at SS was within 5% of the period at the first try, so none of
+the grade's plan's remedies was needed for timing: no SLVT beyond what
+synthesis and repair chose, no register or macro moved, no change to the clock
+tree, and no RTL stage. The 8 cycles of latency margin and the area budget of
+185 um2 after scan are not spent on stages (the grade used 132 um2 of it).
+
+Run 24: global routing
+----------------------
+
+Attempt 4 was run after ``7478c33``, on its files with the cap added.
+
+The first global route of run 23's tree left 8 overflowing places, where 1.0
+leaves 2 (``route_start_overflow``), and the repair's incremental route, which
+spends fewer rounds on overflow, left 58. Each place was one to four tracks over
+the capacity that the flow keeps back, with free tracks left, in gcells that an
+obstacle's edge cuts: the notch's inner corner at (57.0, 94.1) um, lane B's
+column's east edge at the file's top (41.6, 86.1 to 87.8) um and the weight
+channel's mouth. The strip between lane B's column and the notch's west face
+was packed to 85% after placement and 90% after repair, against 81% and 87% in
+1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Attempt
+     - Change
+     - Outcome
+   * - 1
+     - A partial placement blockage, cells to 70%, over the strip from the
+       fence's top 24 um up (43.5 to 57.0 um by 85.6 to 109.6 um)
+     - Worse: 90 places after the first route and 107 after repair, moved
+       north of the box, and setup -69.6 ps on the detoured routes. Dropped.
+   * - 2
+     - Routability-driven placement
+     - The same placement and the same figures: the placer's overflow never
+       rose to where its routability pass starts. Dropped.
+   * - 3
+     - Route every net again with the first route's 100 rounds when the
+       incremental route leaves more than may start detailed routing
+       (``flow/lib/grt.tcl``; 1.0 never takes this branch, and its layouts
+       came out byte for byte the same), and let the grade start detailed
+       routing from up to 12 such places
+     - 12 places, setup +11.2 ps, hold +1.8 ps at global route. Detailed
+       routing went 3,174, 1,006, 512, 219, 143 and 0 violations in six
+       rounds, and ended with setup +21.8 ps and hold +5.8 ps on the layout
+       program's extraction.
+   * - 4
+     - On attempt 3's flow, a lighter cap, cells to 80%, over the 12 um above
+       the fence's top alone, where attempt 3's corner places lie
+     - Far worse: 155 places after the first route, 3,328 after routing again,
+       and setup -913.9 ps at global route. Dropped.
+
+Attempt 3 is the grade's flow. Detailed routing starts there from 12
+overflowing places, not from none, which its settings say with this reason.
+Both caps on the corner's density made global routing worse, not better, so
+the overflow stays as the 1.0 flow's two places at lane B's column do: counted
+against a macro's or the notch's blocked tracks, and closed by detailed
+routing.
+
+Run 25: full flow and sign-off
+------------------------------
+
+``make grade-layout`` to GDS, then sign-off's parasitics of the routed layout,
+the scripted ECO on them (setup +25.4 ps and hold +3.0 ps before it; 16 nets
+touched for hold), and ``signoff run signoff/discriminator_1250mhz.toml``: 28
+checks passed, and the record check failed only because ``signoff.csv`` had no
+grade row yet (SIGNOFF FAIL, on record alone).
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed
+   setup/func/SS   0.025834 ns, gen_lane[6].u_mac_lane.input_sample[9]$_DFF_P_/QN to gen_lane[6].u_mac_lane.high_product[13]$_DFF_P_/D
+   hold/func/FF    0.008119 ns, gen_lane[7].u_mac_lane.gen_row[0].row_sum[7]$_DFF_P_/QN to gen_lane[7].u_mac_lane.gen_row[1].row_sum[5]$_DFF_P_/SI
+   output_setup/func/SS 0.085872 ns, u_decide.dec_final$_DFF_P_/QN to dec_final
+   PASS  ir  drop/VDD 0.92071 % (at most 3); drop/VSS 0.78414 %
+   PASS  clocks  port_skew/func/SS/clk 0.0080447 ns (at most 0.04); slew/func/TT 39.767 ps (at most 60)
+   PASS  power  total 65.57 mW on the run test=workload, mode func, corner TT
+   PASS  drc  0 violations; PASS lvs; PASS equiv; PASS rtl; PASS gatesim 18 of 18
+   PASS  goals  latency_beyond_stride 48 (at most 56); die_area_um2 29488 (at most 29500)
+   ERROR record  runs/signoff.csv has no row for discriminator_1250mhz
+
+On the same layout ``make grade-own-checks grade-layout-check`` passed all
+five own checks and the floorplan check: scan shift through all eight chains
+(767 flops on each core chain, 250 on the ring chain), four-state, SLVT 4.4% of
+28,525 instances, the file fence (8.1% of the rows) with every read and write
+port's slack at SS and FF free of exceptions (R0 to R7 setup +97 to +117 ps at
+SS), the port registers' clock arrivals, and a starting utilization of 54.7%.
+``make grade-views-same-case`` wrote the grade's views and found the same
+abstract size, 392 pins with the same shapes, the same die area and the same
+pin places as 1.0's, and caught a pin moved by a track.
+
+Run 26: function at 0.8 ns
+--------------------------
+
+``make grade-function``: the locked bench, patched as for 1.1, passed all nine
+runs unchanged at 0.8 ns, the overrun run among them, with 80 cycles from the
+final beat to its word. Lines 100% and branches 99.6% covered; mutants 29 of 30
+and 20 of 20 in control logic, with the ring agent's known survivor.
+
+1.1 against the grade
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1 (run 21)
+     - Grade (run 25)
+   * - Clock
+     - 1.0 ns
+     - 0.8 ns
+   * - Setup at SS, hold at FF (ps)
+     - +35.3, +8.1
+     - +25.8, +8.1
+   * - Placed cells
+     - 26,683
+     - 28,525
+   * - Standard-cell area (um2)
+     - 4,445
+     - 4,623
+   * - SLVT share
+     - 2.7%
+     - 4.4%
+   * - Power at the workload, TT
+     - 51.9 mW
+     - 65.6 mW
+   * - IR drop, worst rail
+     - 0.71%
+     - 0.92%
+   * - Latency, final beat to word
+     - 80 cycles, 80 ns
+     - 80 cycles, 64 ns
