@@ -267,9 +267,15 @@ stated outcome, and low when it breaks a rule in a corner case.
        discriminator interface, section Bridge clocks, states the rule as a
        ratio of the clocks, at least 5 x f_clk / f_ring + 2 cycles plus
        margin, which is 64.5 cycles at 1.25 GHz and 100 MHz.
-     - ``reset_holdoff`` in the grade's own testbench, with a short core reset,
-       a ring request in flight at the worst phase and the ring clock 1% slow.
-       The run is built to fail on the 63-cycle hold-off at 0.8 ns.
+     - ``reset_holdoff`` in the grade's own testbench: 34 short core resets
+       swept over two ring periods before a request's check word, each with a
+       WRITE_ENTRY or WRITE_ROW in flight, at the ring clock 1% slow, 6% slow
+       and at a ratio of 23.9. The grade executes none of the abandoned
+       requests. ``make grade-holdoff-case`` runs the 6%-slow run on 1.1's
+       63 cycles at 0.8 ns, where the core executes abandoned requests and the
+       run fails. At 1% slow the run also passes on 1.1's RTL: simulation has
+       no wire delay or third synchronizer flop, and without them 63 cycles
+       first fail at a ring clock of 10.58 ns (run 27).
    * - G2. The grade's area was judged by row density
      - The plan found room in a row density of 36%, but the floorplan check
        holds the starting utilization to 54% within one point, which leaves

@@ -561,8 +561,9 @@ the counter by one bit to 127 cycles. A ring clock 1% slow together with a
 third synchronizer flop raises the least H to about 66 cycles, well inside 127.
 The 127 cycles meet the rule without margin at a ratio of 25, and serve a core
 clock up to about 24 times the ring clock's rate. The grade's own testbench
-checks the hold-off with a short core reset and a ring request in flight at the
-worst phase, with the ring clock 1% slow. The rule is stated for integration
+checks the hold-off with short core resets and ring requests in flight at every
+phase over two ring periods, with the ring clock 1% slow, 6% slow (which 1.1's
+63 cycles fail at 0.8 ns) and at a ratio of 23.9 (run 27). The rule is stated for integration
 in the Readout discriminator interface, section Bridge clocks.
 
 Clocks

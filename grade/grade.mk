@@ -59,3 +59,28 @@ grade-views-same: grade-views
 # The check must fail on a grade abstract with one pin moved by a track
 grade-views-same-case: grade-views-same
 	$(call views_same_case,$(GRADE_BLOCK))
+
+# The grade's own bench in the simulator, which sign-off runs as an extra bench
+GRADE_BENCH := $(GRADE_BLOCK)/grade_bench.json
+.PHONY: grade-own-bench grade-holdoff-case
+$(GRADE_BENCH): $(GRADE_DESIGN) grade/bench_design.py
+	python3 grade/bench_design.py $(GRADE_COPY) > $@
+
+grade-own-bench: $(GRADE_BENCH)
+	@tclsh tools/bench.tcl $(GRADE_BLOCK)/own_bench $(THREADS) $(GRADE_BENCH)
+
+# The hold-off run with the ring clock 6% slow must fail on release 1.1's 63-cycle hold-off at 0.8 ns,
+# where the core executes requests that the ring side reports as abandoned
+GRADE_CASE := $(GRADE_BLOCK)/cases/holdoff_63
+grade-holdoff-case: $(GRADE_DESIGN) $(ECO_DESIGN)
+	@echo "grade-holdoff-case: the grade's bench on release 1.1's RTL at 0.8 ns"
+	@rm -rf $(GRADE_CASE)
+	@mkdir -p $(GRADE_CASE)
+	@python3 grade/bench_design.py $(GRADE_COPY) --rtl $(ECO_COPY) \
+	  --plusargs "+test=reset_holdoff +ring_period_ns=10.6" > $(GRADE_CASE)/design.json
+	@if tclsh tools/bench.tcl $(GRADE_CASE)/bench $(THREADS) $(GRADE_CASE)/design.json > $(GRADE_CASE)/bench.log 2>&1; then \
+	  cat $(GRADE_CASE)/bench.log; echo "grade-holdoff-case: the short hold-off went unnoticed"; exit 1; fi
+	@grep -q -r 'reported as abandoned' $(GRADE_CASE)/bench \
+	  || { cat $(GRADE_CASE)/bench.log; echo "grade-holdoff-case: the bench failed for another reason"; exit 1; }
+	@grep -h -m 2 'reported as abandoned' $(GRADE_CASE)/bench/*.log | sed 's/^/grade-holdoff-case: /'
+	@echo "grade-holdoff-case: the 63-cycle hold-off was caught"

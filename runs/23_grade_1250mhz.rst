@@ -173,6 +173,64 @@ runs unchanged at 0.8 ns, the overrun run among them, with 80 cycles from the
 final beat to its word. Lines 100% and branches 99.6% covered; mutants 29 of 30
 and 20 of 20 in control logic, with the ring agent's known survivor.
 
+Run 27: the grade's own bench
+-----------------------------
+
+``grade/tb/grade_tb.sv`` is a second testbench of the same top, which sign-off
+runs as an extra bench for coverage and mutants, and ``make grade-own-bench``
+runs in the simulator. Its runs, each under 2 s:
+
+- ``reset_holdoff``: 34 short core resets (``rst_n`` low 0.6 to 1.4 ns, ending
+  just before a core edge), swept over the two ring periods before a request's
+  check word and the two latest phases, each with a WRITE_ENTRY or WRITE_ROW in
+  flight that the ring side abandons. No abandoned request may be executed, a
+  READ_ENTRY sent at the first ring edge that accepts it must be, and a write
+  after the hold-off must read back. It runs at the ring clock 1% slow
+  (10.1 ns), 6% slow (10.6 ns) and at a ratio of 23.9 (19.12 ns).
+- ``ring_writes_traffic``: 160 WRITE_ENTRY requests during 32 windows at full
+  rate, with each check word placed 0 to 31 cycles after a beat so that the
+  written entries meet every cycle of the stride, ramp strides that clip and
+  so change the erasure flags while writes land, every decision word checked
+  against the model and every written entry read back.
+
+On the grade's RTL all four runs pass in the simulator and in sign-off's
+Verilator build: 34 of 34 abandoned requests were refused in each hold-off run,
+1,578 decision words checked in the traffic run. ``make grade-holdoff-case``
+runs the 6%-slow run on release 1.1's RTL at 0.8 ns, where it fails:
+
+.. code-block:: text
+
+   grade-holdoff-case: MISMATCH at 57494.8 ns (cycle 71868): trial 32: the core executed a WRITE_ENTRY of 1893019 to entry 0 that the ring side reported as abandoned
+   grade-holdoff-case: MISMATCH at 58567.2 ns (cycle 73209): trial 33: the core executed a WRITE_ROW to lane A row 5 that the ring side reported as abandoned
+   grade-holdoff-case: the 63-cycle hold-off was caught
+
+At the 1% slow ring clock of review G1 the run passes on 1.1's RTL too. The
+review's case needs the crossing's wire or a third synchronizer flop, which
+simulation of the RTL does not have. A sweep of the ring period in Verilator,
+64 phases a point, found the first executed abandoned request at 10.58 ns for
+63 cycles (ratio 13.2) and at 20.9 ns for 127 cycles (ratio 26.1).
+
+Each check was seen to fail on a hand-made fault in a scratch copy, not kept:
+a write-back idle signal that covers only the R6 issue lost 10 writes to
+entry 15 in ``ring_writes_traffic``; two stages added before W0 fired the
+``read_after_write_back`` assertion (and ``flags_of_own_stride`` in the
+simulator); a hold-off removed failed ``reset_holdoff`` even at 10.1 ns with 30
+of 34 requests executed. One stage added before W0 passed: W1 and the late W0
+meet in one cycle, and W1 wins as the interface states, review G3's case of no
+slack.
+
+``make grade-function`` with the extra bench: bench 13 of 13, lines 100%,
+branches 99.6%, mutants 29 of 30 and 20 of 20 (the same by the locked bench
+alone, which is what binds at a release). The one drawn mutant in the grade's
+own logic, ``holdoff_done`` stuck at 0, was caught.
+
+The resets of ``reset_holdoff`` are far shorter than the 80 ns that the
+integration notes ask for; they follow the review's case, which the hold-off
+exists for. Both benches stop at time 0 on the RTL's own assertions
+(``lanes_in_step``, ``one_memory_done``) when registers start random, before
+any reset; sign-off's RTL runs start from zero, and its netlist runs from
+random starts have no assertions.
+
 1.1 against the grade
 ---------------------
 

@@ -282,6 +282,16 @@ command's, on extracted parasitics. Area is the standard-cell area.
      -
      -
      - ``23_grade_1250mhz.rst``
+   * - 27
+     - ``RUN27_COMMIT``
+     - 1.25 GHz grade: its own bench, the hold-off case on 1.1's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``23_grade_1250mhz.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL

@@ -25,6 +25,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 corners = ["SS", "FF"]
 
+# The grade's own bench: short core resets against the hold-off, at the specified ring clock 1% slow, 6% slow
+# (which release 1.1's 63 cycles fail) and at the ratio of clocks that the hold-off rule allows, and ring
+# file writes during traffic. grade/bench_design.py lists the same runs for the simulator.
+[[extra_bench]]
+top = "grade_tb"
+files = ["$build/discriminator_1250mhz/copy/tb/discriminator_model.sv", "$build/discriminator_1250mhz/copy/tb/ring_frames.sv", "$build/discriminator_1250mhz/copy/tb/discriminator_stimulus.sv", "grade/tb/grade_tb.sv"]
+plusargs = ["+test=reset_holdoff", "+test=reset_holdoff +ring_period_ns=10.6", "+test=reset_holdoff +ring_ratio=23.9", "+test=ring_writes_traffic"]
+timescale = "1ns/1ps"
+
 # SRAM macros of the platform, with the bench's models
 [[macro]]
 name = "fakeram_256x128"
