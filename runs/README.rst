@@ -283,7 +283,7 @@ command's, on extracted parasitics. Area is the standard-cell area.
      -
      - ``23_grade_1250mhz.rst``
    * - 27
-     - ``RUN27_COMMIT``
+     - ``aea514b``
      - 1.25 GHz grade: its own bench, the hold-off case on 1.1's RTL
      -
      -
