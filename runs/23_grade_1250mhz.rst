@@ -231,6 +231,30 @@ exists for. Both benches stop at time 0 on the RTL's own assertions
 any reset; sign-off's RTL runs start from zero, and its netlist runs from
 random starts have no assertions.
 
+Run 28: clean rebuild of the three releases
+-------------------------------------------
+
+A fresh clone of ``c3f8d50`` with ``build/`` pointing to an empty folder, an
+empty home and only the machine's tool paths in the environment, ran
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in 73 minutes. Each
+configuration gave SIGNOFF PASS, and the own checks (5 of 5), the floorplan
+check, the twelve slots and the views with their cases passed on each layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS discriminator: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS discriminator_1_1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS discriminator_1250mhz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   check: PASS utilization at start: 54.7% (cells 4273 um2 after scan, macros 7022 um2, L 20632 um2), target 54% within 1 point
+   twelve-slots: clk at 0.800 ns, ring_clk at 10.000 ns
+   TWELVE SLOTS PASS
+   views-same: PASS, size 171.45 x 171.99 um, 392 pins with the same shapes, the same die area and 392 pin places
+
+``--record`` wrote the grade's rows into ``signoff.csv`` and left 1.0's and
+1.1's rows as they were; the grade's figures are run 25's to the last digit
+(setup +25.834 ps, hold +8.119 ps, 65.566 mW, 25,488 synthesized cells). The
+record check is not applicable in a run that records.
+
 1.1 against the grade
 ---------------------
 

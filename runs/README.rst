@@ -292,17 +292,31 @@ command's, on extracted parasitics. Area is the standard-cell area.
      -
      -
      - ``23_grade_1250mhz.rst``
+   * - 28
+     - ``c3f8d50``
+     - clean rebuild of 1.0, 1.1 and 2.0, all three PASS, ``--record``
+     - +25.8
+     - 0
+     - +8.1
+     - 12
+     - 0
+     - 4,623
+     - ``23_grade_1250mhz.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
 changes need a reason from a report, a review or a failing test. Release 1.1 changes
-the RTL only through the patch in ``eco/``, applied to a copy.
+the RTL only through the patch in ``eco/``, applied to a copy, and release 2.0
+only through ``grade/rtl.patch``, applied after it to a copy of its own.
 
-``signoff.csv`` holds the main figures of both releases, as the sign-off
-command's ``--record`` wrote them in run 21, under the names ``discriminator``
-(1.0, the same figures as run 13) and ``discriminator_1_1`` (1.1). Each
-configuration's record check reads its own rows. ``discriminator_placed.png``
+``signoff.csv`` holds the main figures of the three releases, as the sign-off
+command's ``--record`` wrote them, under the names ``discriminator`` (1.0, the
+same figures as run 13), ``discriminator_1_1`` (1.1, run 21) and
+``discriminator_1250mhz`` (2.0, run 28). Each configuration's record check reads
+its own rows. ``discriminator_placed.png``
 and ``discriminator_routed.png`` show the 1.0 layout as placed and after the
 timing ECO (run 13). ``discriminator_1_1_placed.png`` marks the cells of the
 1.1 ECO as placed before routing, and ``discriminator_1_1_routed.png`` shows the
-routed 1.1 layout (run 21).
+routed 1.1 layout (run 21). ``discriminator_1250mhz_placed.png`` and
+``discriminator_1250mhz_routed.png`` show the 1.25 GHz grade's layout as placed
+and after its ECO (run 25).

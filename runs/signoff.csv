@@ -19,6 +19,26 @@ discriminator,stride_lane_cycles,256
 discriminator,synth_cells,24058
 discriminator,timed_endpoints,24130
 discriminator,wire_length_um,297322
+discriminator_1250mhz,bench_decision_latency_cycles,80
+discriminator_1250mhz,bench_mac_lanes,8
+discriminator_1250mhz,bench_stride_cycles,32
+discriminator_1250mhz,bench_workload_end_ns,310866
+discriminator_1250mhz,bench_workload_start_ns,307550
+discriminator_1250mhz,cell_area_um2,4622.76
+discriminator_1250mhz,core_area_um2,29117.9
+discriminator_1250mhz,die_area_um2,29487.7
+discriminator_1250mhz,excepted_endpoints,716
+discriminator_1250mhz,exceptions,13
+discriminator_1250mhz,hold_slack_ns,0.008119
+discriminator_1250mhz,latency_beyond_stride,48
+discriminator_1250mhz,max_delays_ns,10.8
+discriminator_1250mhz,period_ns,0.8
+discriminator_1250mhz,power_mw,65.5662
+discriminator_1250mhz,setup_slack_ns,0.025834
+discriminator_1250mhz,stride_lane_cycles,256
+discriminator_1250mhz,synth_cells,25488
+discriminator_1250mhz,timed_endpoints,24250
+discriminator_1250mhz,wire_length_um,321873
 discriminator_1_1,bench_decision_latency_cycles,80
 discriminator_1_1,bench_mac_lanes,8
 discriminator_1_1,bench_stride_cycles,32
