@@ -255,6 +255,24 @@ check, the twelve slots and the views with their cases passed on each layout:
 (setup +25.834 ps, hold +8.119 ps, 65.566 mW, 25,488 synthesized cells). The
 record check is not applicable in a run that records.
 
+Run 29: release run of 2.0
+--------------------------
+
+In the same clone, moved to ``e48d92e`` (which adds the grade's rows to
+``signoff.csv`` and changes no build input), ``signoff run
+signoff/discriminator_1250mhz.toml --release`` on run 28's layout took 10
+minutes:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS discriminator_1250mhz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check has nothing to compare in a clone with no lock folder beside
+it; ``signoff lock`` in the working checkout at ``e48d92e`` gave LOCK PASS. At a
+release, coverage and mutants count the locked bench alone: 100% of lines,
+99.6% of branches, 29 of 30 and 20 of 20 mutants.
+
 1.1 against the grade
 ---------------------
 

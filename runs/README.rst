@@ -302,6 +302,16 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      - 4,623
      - ``23_grade_1250mhz.rst``
+   * - 29
+     - ``e48d92e``
+     - 2.0 release run on run 28's layout, PASS
+     - +25.8
+     - 0
+     - +8.1
+     - 12
+     - 0
+     - 4,623
+     - ``23_grade_1250mhz.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
