@@ -8,10 +8,12 @@ accumulator file and registers, and the status that the host reads back. This
 page gives what you see at every port and register, the exact arithmetic, and the
 outcome wherever two requests meet on one address or resource.
 
-The page holds for releases 1.0 and 1.1 and for the 1.25 GHz grade (release
-2.0). The grade has release 1.1's function, ports and registers, and runs
-``clk`` at 1.25 GHz in ``func``. Figures in cycles hold for all of them. Where a
-time in ns follows ``clk``, it is given for both clock rates.
+The page holds for releases 1.0 and 1.1, for the 1.25 GHz grade (release
+2.0) and for release 2.1. The grade has release 1.1's function, ports and
+registers, and runs ``clk`` at 1.25 GHz in ``func``. Release 2.1 is the grade
+with a tone mask (TONE_MASK), and nothing else changes. Figures in cycles hold
+for all of them. Where a time in ns follows ``clk``, it is given for both clock
+rates.
 
 Ports
 -----
@@ -330,6 +332,18 @@ The flags are not visible on the ring. The first stride of a window cannot
 clip, since ``|rr[r]|`` is at most 2^20, and the write-back's adder may
 overflow on that stride only because it still adds the old sum, which the
 entry does not take. In 1.0 a clipped sum is scored like any other.
+
+Release 2.1 adds a tone mask, so that the decoder can give parked qubits no
+weight:
+
+12. Tone t is also erased in every word while bit t of TONE_MASK is 1. A
+    masked tone reports confidence 0 and keeps its decision bit, exactly as a
+    tone erased by a flag. Mask and flags act together: the tone is erased when
+    either applies.
+
+Each tone of a word takes the mask as it stands in the cycle in which that
+tone's scoring completes. The rule for a mask written while words are in
+formation is given under Tone mask writes.
 
 Memory rows
 -----------
@@ -673,8 +687,12 @@ Control and status registers
 ----------------------------
 
 The registers live in the core domain and are reached with WRITE_REG and
-READ_REG. Other addresses read 0 and ignore writes. A core reset clears both
-registers.
+READ_REG. Other addresses read 0 and ignore writes: addresses 2 and up in 1.0,
+1.1 and 2.0, and 3 and up in 2.1. A core reset clears STATUS and DROPPED.
+TONE_MASK (2.1) is configuration, like the SRAM rows: a reset of one domain
+alone keeps it, and it is cleared only while both resets are asserted
+together, as at power-up. A block whose TONE_MASK is never written therefore
+behaves as 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -717,6 +735,12 @@ registers.
      - ``dropped``
      - Beats dropped by an overrun or discarded between windows, saturating at
        65535
+   * - TONE_MASK (2.1)
+     - 2
+     - 7 to 0
+     - ``tone_mask``
+     - Bit t erases tone t in every word. Reads return the mask in bits 7:0 and
+       0 above. Bits 29:8 of a write are ignored.
 
 Writing 1 to a sticky bit of STATUS clears it, and writing 0 leaves it. The live
 bits ignore writes. Any write to DROPPED clears it. ``busy_write`` is set when
@@ -724,6 +748,44 @@ the core starts to execute the write, if the block is busy in that cycle. When
 an event sets a sticky bit or counts a beat in the same cycle in which a write
 clears it, the event wins and is kept. The same holds for the sticky ring status
 bits and a FETCH that clears them.
+
+Tone mask writes
+~~~~~~~~~~~~~~~~
+
+A WRITE_REG to TONE_MASK is executed in one core cycle, E, and TONE_MASK holds
+the new value from cycle E + 1. Each tone of a word takes the mask as it stands
+in the cycle in which its scoring completes. Tones complete in ascending order,
+tone 7 of a word two cycles before the word is sent, and tone 0 after tone 7 of
+the word before it. For the word sent in cycle S (``dec_valid`` = 1), with the
+word before it sent in cycle S', this gives the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Write executed in
+     - Mask of the word sent in cycle S
+   * - E <= S' - 2
+     - The new mask for every tone
+   * - E >= S - 2
+     - The old mask for every tone
+   * - S' - 2 < E < S - 2
+     - The old mask for tones 0 to k - 1 and the new mask for tones k to 7,
+       for one k from 0 to 8. The word never takes the new mask for a tone
+       and the old one for a higher tone.
+
+For the first word after a core reset, S' is the first cycle in which the
+core domain works again. A word whose previous word was sent in cycle E + 2 or
+later takes the new mask for every tone.
+
+At the ring ports, let R be the rising edge of ``ring_clk`` at which the slice
+samples the WRITE_REG's check word at ``ring_in``. E begins at the fourth
+rising edge of ``clk`` after R, counting from the first edge strictly after R.
+Because the request level crosses a two-flop synchronizer, E can begin one
+edge later, at the fifth, when the first ``clk`` edge after R falls within the
+synchronizer's setup window. Either mask may then apply to a tone whose mask is
+taken in cycle E + 1 of the earlier count. Outside that one-cycle window the
+table above is exact. A simulation of the RTL always takes the fourth edge.
 
 Requests that meet
 ------------------
@@ -787,6 +849,16 @@ Requests that meet
    * - READ_REG while status events occur
      - Returns the register's value in the cycle of the read. An event in that
        cycle shows in the next read.
+   * - WRITE_REG to TONE_MASK while words are in formation (2.1)
+     - Each tone takes the old or the new mask as given under Tone mask
+       writes. Within a word, the new mask never precedes the old one in tone
+       order.
+   * - READ_REG of TONE_MASK in the cycle after a write to it (2.1)
+     - Cannot happen. A request is executed only after the previous one has
+       completed on the ring, so the read returns the written mask.
+   * - A flag erasure and a mask erasure of one tone (2.1)
+     - The tone is erased once. Its confidence is 0 and its decision bit is
+       kept.
 
 Resets
 ------
@@ -830,7 +902,8 @@ A core reset in mid-traffic stops the stream side:
 
 - All strides in flight are lost and give no decision word. Up to two words
   may still leave in the two cycles before the domain enters reset.
-- STATUS and DROPPED are cleared.
+- STATUS and DROPPED are cleared. TONE_MASK (2.1) is kept, so words after the
+  reset erase the same tones as before it.
 - The SRAM contents are kept. The accumulator file's entries are cleared
   to 0, and in 1.1 their saturation flags too.
 - The block is between windows after the reset. The rest of a window that the
@@ -850,7 +923,8 @@ Ring reset alone
 
 A ring reset in mid-traffic affects only the ring:
 
-- The stream, the decisions, STATUS and DROPPED go on unchanged.
+- The stream, the decisions, STATUS, DROPPED and TONE_MASK (2.1) go on
+  unchanged.
 - The ring register holds the idle word. Frames that pass the slice during the
   reset are cut, and frames to the slices after it and replies to the
   host are lost. Send them again after the reset.
@@ -859,6 +933,17 @@ A ring reset in mid-traffic affects only the ring:
 
 A frame whose header arrives in the first cycle in which the ring domain works
 again is handled normally.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+Power-up asserts both resets. Each domain then behaves as under its reset
+alone, and in 2.1 TONE_MASK is also cleared to 0 in every ``clk`` cycle in
+which the core domain sees both resets asserted, that is while its own reset
+and the ring reset as synchronized into ``clk`` are both active. Holding
+``rst_n`` and ``ring_rst_n`` low together for the eight ``ring_clk`` cycles
+that each reset needs gives several such cycles. A ring reset that ends before
+the core reset starts, or the reverse, clears nothing.
 
 Request in flight
 ~~~~~~~~~~~~~~~~~
