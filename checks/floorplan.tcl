@@ -72,7 +72,23 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 
-# Start of the layout: utilization of the scan netlist over the L
+# Area of the spare cells that the placed DEF holds, which join the layout after the floorplan
+proc spare_area {def} {
+  set handle [open $def]
+  set text [read $handle]
+  close $handle
+  set area 0.0
+  foreach {line master} [regexp -all -inline -line {^\s*-\s+spare_\S+\s+(\S+)} $text] {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+      error "check: no master $master for a spare cell"
+    }
+    set area [expr {$area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+  }
+  return $area
+}
+
+# Start of the layout: utilization of the scan netlist and the spare cells over the L
 if {[wanted utilization]} {
   if {![info exists ::env(FLOORPLAN_DEF)] || ![file exists $::env(FLOORPLAN_DEF)]} {
     judge floorplan_utilization 0 "utilization at start" "no floorplan DEF to read"
@@ -88,11 +104,12 @@ if {[wanted utilization]} {
         set cell_area [expr {$cell_area + [inst_area $inst]}]
       }
     }
+    set spares [spare_area $::env(DEF)]
     set l_area [polygon_area [die_polygon $::env(FLOORPLAN_DEF)]]
-    set start [expr {($cell_area + $macro_area) / $l_area}]
+    set start [expr {($cell_area + $spares + $macro_area) / $l_area}]
     judge floorplan_utilization [expr {abs($start - $utilization) <= 0.01}] "utilization at start" \
-      [format "%.1f%% (cells %.0f um2 after scan, macros %.0f um2, L %.0f um2), target %.0f%% within 1 point" \
-        [expr {100 * $start}] $cell_area $macro_area $l_area [expr {100 * $utilization}]]
+      [format "%.1f%% (cells %.0f um2 after scan, spares %.1f um2, macros %.0f um2, L %.0f um2), target %.0f%% within 1 point" \
+        [expr {100 * $start}] $cell_area $spares $macro_area $l_area [expr {100 * $utilization}]]
     odb::dbChip_destroy [[ord::get_db] getChip]
   }
 }

@@ -43,6 +43,18 @@ proc draw_picture {} {
     }
     puts "picture: [llength $names] cells of $::env(HIGHLIGHT) marked"
   }
+
+  # Mark the nets that a list names, such as those an ECO routed
+  if {[info exists ::env(HIGHLIGHT_NETS)]} {
+    set channel [open $::env(HIGHLIGHT_NETS)]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    incr group
+    foreach name $names {
+      select -type Net -name [string map {[ \\[ ] \\] * \\* ? \\?} $name] -highlight $group
+    }
+    puts "picture: [llength $names] nets of $::env(HIGHLIGHT_NETS) marked"
+  }
   gui::clear_selections
   puts "picture: writing $::env(PICTURE)"
   save_image -width 900 $::env(PICTURE)

@@ -566,6 +566,180 @@ phase over two ring periods, with the ring clock 1% slow, 6% slow (which 1.1's
 63 cycles fail at 0.8 ns) and at a ratio of 23.9 (run 27). The rule is stated for integration
 in the Readout discriminator interface, section Bridge clocks.
 
+Tone mask and spare cells (release 2.1)
+---------------------------------------
+
+Release 2.1 adds TONE_MASK to the grade, as specified in the interface page
+under Control and status registers and Tone mask writes. The change comes
+after the grade's base layers are fixed, so it is made as a metal-only ECO.
+The grade has no spare cells, so 2.1 takes two layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - Netlist and layout
+     - Sign-off configuration
+   * - ``discriminator_1250mhz_spares``
+     - The grade's RTL and netlist (2.0's function), laid out by the grade's
+       flow with a spare-cell stage after global placement
+     - ``signoff/discriminator_1250mhz_spares.toml``
+   * - ``discriminator_2_1``
+     - The spare base's signed-off routed layout with the tone mask wired on
+       its spares
+     - ``signoff/discriminator_2_1.toml``, with a ``[frozen]`` table
+
+Both include the grade's locked limits and sign off at 0.8 ns. The grade's own
+flow and layout do not change, and the base is the base-layer set of every
+later metal-only ECO of the grade.
+
+Expected changes
+~~~~~~~~~~~~~~~~
+
+The spare mix follows from the late changes that this block can expect. Each
+is written with the kit's cells, whose flip-flops have only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Cells
+   * - A control register of N bits with its decode and read-back, such as
+       TONE_MASK
+     - N flip-flops. Per bit, an AO22 and a NOR2 to hold, load or clear it, and
+       an INV and an AO21 to put it on the return word. For the decode of an
+       8-bit address and a 3-bit opcode with the executing flag, 6 NAND2, 6
+       NOR2 and 2 INV. One NOR2 for a clear by both resets.
+   * - A term in the erasure or the decision of each tone
+     - One NAND2 or NOR2 per tone, eight in all
+   * - A fix in a sequencer, such as a changed count or condition
+     - An XOR2 and an OAI21 or AO21 per bit, and a flip-flop
+   * - Timing repair on new wires
+     - A buffer and a delay cell
+
+TONE_MASK itself, the largest of these, takes 8 flip-flops, 8 AO22, 8 AO21, 15
+NOR2, 14 NAND2 and 10 INV.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The spares stand in clusters of 18 cells, each the same, so that a change
+finds every type nearby.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Cluster (um2)
+   * - ``SDFHx1``
+     - 1
+     - 0.365
+     - 0.365
+   * - ``INVx1``
+     - 3
+     - 0.044
+     - 0.131
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - 0.087
+     - 0.525
+   * - ``AO22x1``
+     - 1
+     - 0.131
+     - 0.131
+   * - ``AO21x1``, ``OAI21x1``
+     - 1 each
+     - 0.087, 0.117
+     - 0.204
+   * - ``XOR2x1``
+     - 1
+     - 0.175
+     - 0.175
+   * - ``BUFx2``, ``HB1xp67``
+     - 1 each
+     - 0.073, 0.058
+     - 0.131
+   * - ``TIELOx1``
+     - 2
+     - 0.044
+     - 0.087
+   * - Cluster
+     - 18
+     -
+     - 1.750
+
+The RVT flavour is used, since a spare's wires are seldom critical. Twenty-six
+clusters give 26 flip-flops, 78 each of INV, NAND2 and NOR2, and 26 of each
+other type, 45.5 um2 in all. That is about 1.1% of the grade's 4,273 um2 of
+cells after scan, and it covers TONE_MASK three times over in the common
+gates, once in AO22 and AO21 near the control registers. The floorplan check
+counts the spares into the starting utilization, which stays at most 55%: the
+55% leaves about 52 um2 above the grade's cells.
+
+Twelve clusters lie on a 24 um grid over the rows of the whole L, and 14 more
+around the units that late changes touch most. These are 8 around the control
+and status registers with the ring bridge, 3 around the decision unit and 3
+around the write-back, on rings about each unit's mean cell place, 6.48 um
+(24 rows) apart. No cluster stands inside the file's fence or its margin, in
+a placement blockage, or in the strip between lane B's weight column and the
+notch's west face above the fence, where the grade's global route overflowed
+(run record 24).
+
+Every gate input and each flip-flop's D input are tied to a ``TIELOx1`` of
+its cluster, with at most 16 loads a tie cell, and outputs are left open.
+Gates and ties are marked dont_touch, so that repair leaves them alone. The
+flip-flops are left free for the tree builder: each is a sink of the ungated
+core clock, its scan enable is the core's, and the location-ordered stitching
+puts it into one of the seven core chains, so the shift check tests it and an
+ECO that uses it touches neither the tree nor the chains. Spare names start
+with ``spare_`` followed by the cluster's name.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The change is found by synthesizing 2.1's RTL at 0.8 ns and comparing it with
+the base's netlist register by register, as for release 1.1. TONE_MASK adds
+eight registers and changes sixteen: each tone's erasure flag in the decision
+unit and the return word's bits 7:0. The ECO script stops if the comparison
+names any other. It then takes, for each gate of the change, the free spare of
+its type nearest to the registers that the gate serves, rewires it, and
+changes nothing else. The mask's flip-flops keep their scan nets, and their
+clock is the base tree's.
+
+Each net whose pins change loses its wires. In a session of its own every
+other net is held as special wiring, the changed nets alone are routed, and
+their wires are spliced into the patched layout, so that the router moves no
+neighbour and no clock trunk.
+
+The layers that the ECO may change are fixed before the run. The spares'
+pins are on M1 and are reached through V1. The new nets within a cluster and
+between clusters near the control registers are a few um long, and the
+longest run from the control clusters to the decision unit's clusters and
+the return word's registers, about 60 um across the south of the L. M2 and M4
+run east and west and M3 north and south, so M2 to M4 with V1 to V3 carry
+both directions without using the clock trunks' layers. The ECO may
+therefore change M1 to M4 with V1 to V3, and nothing above. The ``layers`` of
+2.1's ``[frozen]`` table lists the layers whose wires, vias and fill must stay
+as they are: V0, V4 to V9, M5 to M9 and the pad layer. M5 to M7, which carry
+the clock trunks, and the grid on M8 and M9 never change.
+
+Base digest
+~~~~~~~~~~~
+
+A rebuilt base must be the one whose masks exist, even when a flow script
+shared with 1.0 and 2.0 changes. ``mask/base_digest.txt`` holds a SHA-256
+digest of each group of the signed-off base's instances (cells, spares, ties,
+taps, fill and macros), each instance by name, master, origin and
+orientation, and of its rows. ``make spares-digest-check`` recomputes it from
+the rebuilt base and fails when any group differs, and the ECO's make target
+runs it first. The digest holds for the base built at eight threads, as the
+release's ``make signoff`` builds it.
+
 Clocks
 ------
 

@@ -12,10 +12,10 @@ LAYOUT_CHECK_ENV := $(LAYOUT_ENV) DEF=$(BLOCK)/3_place.def FLOORPLAN_DEF=$(BLOCK
 
 # Stage inputs, held by content
 LAYOUT_COMMON := $(FLOW_DIR)/lib/load.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl \
-  $(FLOW_DIR)/$(DESIGN)/config.mk $(DESIGN_SDC_SOURCES)
+  $(FLOW_DIR)/$(DESIGN)/config.mk $(DESIGN_SDC_SOURCES) $(DESIGN_SETUP_SOURCES)
 STAMP_INPUTS_2_floorplan = $(LAYOUT_COMMON) $(DESIGN_NETLIST) $(FLOW_DIR)/lib/floorplan.tcl \
   $(FLOW_DIR)/$(DESIGN)/floorplan.tcl $(FLOW_DIR)/$(DESIGN)/pdn.tcl
-STAMP_INPUTS_3_place = $(LAYOUT_COMMON) $(BLOCK)/2_floorplan.odb $(FLOW_DIR)/lib/place.tcl
+STAMP_INPUTS_3_place = $(LAYOUT_COMMON) $(BLOCK)/2_floorplan.odb $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/spares.tcl
 
 STAMP_INPUTS_4_cts = $(LAYOUT_COMMON) $(BLOCK)/3_place.odb $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl
 STAMP_INPUTS_5_1_grt = $(LAYOUT_COMMON) $(BLOCK)/4_cts.odb $(FLOW_DIR)/lib/grt.tcl
@@ -131,3 +131,10 @@ CLASS_STAGE ?= 3_place
 path-classes: $(BLOCK)/$(CLASS_STAGE).odb
 	@$(LAYOUT_ENV) CLASS_STAGE=$(CLASS_STAGE) $(PNR_BATCH) $(FLOW_DIR)/lib/path_classes.tcl 2>&1 \
 	  | tee $(BLOCK)/logs/path_classes_$(CLASS_STAGE).log | grep '^classes:'
+
+# Picture of the placed layout with the cells of a list marked
+.PHONY: layout-picture-highlight
+layout-picture-highlight: $(BLOCK)/3_place.odb checks/picture.tcl
+	$(LAYOUT_ENV) DEF=$(BLOCK)/3_place.def HIGHLIGHT=$(HIGHLIGHT_LIST) PICTURE=$(HIGHLIGHT_PICTURE) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit checks/picture.tcl
+	magick $(HIGHLIGHT_PICTURE) -colors 32 $(HIGHLIGHT_PICTURE)

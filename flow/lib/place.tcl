@@ -10,6 +10,12 @@ set_routing_layers -signal $signal_layers
 # Spread the cells by wire length and timing
 global_placement -timing_driven -density $place_density
 
+# Add the spare cells where the settings ask for them, ahead of the scan chains that take their flops
+if {[info exists spare_cluster]} {
+  source $::env(FLOW_DIR)/lib/spares.tcl
+  place_spares
+}
+
 # Scan chains by location, one clock domain at a time
 set domains [scan_flops_by_clock]
 foreach clock [dict keys $domains] {

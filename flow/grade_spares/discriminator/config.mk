@@ -1,0 +1,8 @@
+# Discriminator layout inputs, 1.25 GHz grade with spare cells
+
+DESIGN_NETLIST ?= $(BLOCK)/1_synth/$(DESIGN).v
+DESIGN_SDC ?= constraints/func_1250mhz.sdc
+DESIGN_SDC_SOURCES ?= constraints/func_1250mhz.sdc constraints/func.sdc constraints/common.sdc
+
+# Settings that the base's own settings read
+DESIGN_SETUP_SOURCES ?= flow/grade_1250mhz/discriminator/setup.tcl flow/discriminator/setup.tcl
