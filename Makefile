@@ -24,6 +24,9 @@ SIGNED_GDS := $(BLOCK)/7_eco.gds
 PRE_ECO := $(BLOCK)/signoff/pre_eco
 
 .DEFAULT_GOAL := synth
+
+# A stage that fails leaves no result behind, such as parasitics from a failed extraction
+.DELETE_ON_ERROR:
 .PHONY: rtl synth sim early function ci ci-function ci-flow ci-equivalence ci-early ci-check signoff FORCE
 
 # Content stamps
@@ -54,6 +57,8 @@ include tools/tools.mk
 -include checks/slots.mk
 include eco/eco.mk
 include grade/grade.mk
+include mask/spares.mk
+include mask/mask.mk
 
 # The placement stage writes its DEF and netlist beside its database
 $(PLACED_DEF) $(PLACED_NETLIST): $(BLOCK)/3_place.odb ;
@@ -91,13 +96,16 @@ $(PRE_ECO)/parasitics/SS.spef $(PRE_ECO)/parasitics/FF.spef: $(FINAL_DEF) $(FINA
 
 # Add SIGNOFF_FLAGS=--record to renew runs/signoff.csv
 # The project's own checks and the hand-off views follow on the same layout, whatever its verdict, and
-# then release 1.1's ECO and its sign-off, and release 2.0's layout and sign-off
+# then release 1.1's ECO and its sign-off, release 2.0's layout and sign-off, the spare base's, and 2.1's ECO
+# and sign-off
 signoff: $(SYNTH_NETLIST) $(SIGNED_DEF) $(SIGNED_GDS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BLOCK)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks layout-check twelve-slots twelve-slots-case views || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory spares-signoff || status=1; \
+	$(MAKE) --no-print-directory mask-signoff || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -114,7 +122,8 @@ ci-check: layout-check layout-check-case
 
 CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
   twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case \
-  grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check
+  grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
+  mask-function mask-four-state-case spares-ci-flow spares-ci-check
 
 ci:
 	@passed=0; failed=0; \

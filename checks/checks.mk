@@ -124,3 +124,14 @@ checks-faults: $(CELL_MODELS)
 	@$(call expect_failure,port-clock,CHECK_DEF=$(PLACED_DEF),the missing clock tree)
 	@$(call failed_for,port_clock/check.log,FAIL clock tree: no clock tree)
 	@echo "checks-faults: every fault was caught"
+
+# The four-state run must fail on a tone mask left unknown after both resets (release 2.1)
+.PHONY: checks-four-state-case
+checks-four-state-case:
+	@mkdir -p $(FAULTS_DIR)
+	@echo "checks-faults: an unknown tone mask"
+	@$(call expect_failure,four-state,FOUR_STATE_TOPS="four_state_tb mask_x" \
+	  FOUR_STATE_EXTRA="-DTONE_MASK tests/cases/mask_x/mask_x.sv",the unknown tone mask)
+	@$(call failed_for,four_state/simulation.log,FOUR STATE FAIL)
+	@grep -q 'unknown tone_mask [1-9]' $(FAULTS_DIR)/four_state/simulation.log \
+	  || { echo "checks-faults: the run failed for another reason"; exit 1; }

@@ -88,6 +88,22 @@ module four_state_tb;
     end
   end
 
+`ifdef TONE_MASK
+  // Release 2.1's mask bits are spare flops without a reset pin, so both resets must leave them known
+  int unknown_mask = 0;
+
+  always @(negedge clk) begin
+    if (checking && $isunknown(dut.u_control_status.tone_mask)) begin
+      unknown_mask++;
+      if (unknown_mask == 1) begin
+        $display("four-state: first unknown tone_mask at %t: %b", $time, dut.u_control_status.tone_mask);
+      end
+    end
+  end
+`else
+  int unknown_mask = 0;
+`endif
+
   always @(negedge ring_clk) begin
     if (checking) begin
       ring_checks++;
@@ -212,7 +228,10 @@ module four_state_tb;
     $display("four-state: unknown dec_valid %0d, dec_final %0d, scan_out %0d, ring_out[15] %0d cycles",
       unknown_valid, unknown_final, unknown_scan, unknown_frame);
     $display("four-state: note: dec_data unknown while dec_valid is low in %0d cycles", unknown_data);
-    if (unknown_valid + unknown_final + unknown_scan + unknown_frame > 0) begin
+`ifdef TONE_MASK
+    $display("four-state: unknown tone_mask %0d cycles", unknown_mask);
+`endif
+    if (unknown_valid + unknown_final + unknown_scan + unknown_frame + unknown_mask > 0) begin
       $error("FOUR STATE FAIL");
     end else begin
       $display("FOUR STATE PASS");
