@@ -123,7 +123,7 @@ ci-check: layout-check layout-check-case
 CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
   twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case \
   grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
-  mask-function mask-four-state-case spares-ci-flow spares-ci-check
+  mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check
 
 ci:
 	@passed=0; failed=0; \

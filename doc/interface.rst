@@ -471,11 +471,11 @@ two data words, bits [14:0] in the first and bits [29:15] in the second.
    * - 4
      - WRITE_REG
      - 5
-     - Register word ([3:0] address), 2 data words, check word
+     - Register word ([7:0] address), 2 data words, check word
    * - 5
      - READ_REG
      - 3
-     - Register word ([3:0] address), check word
+     - Register word ([7:0] address), check word
    * - 6
      - FETCH
      - 5
@@ -489,9 +489,11 @@ The 9 data words of WRITE_ROW carry 135 bits, least significant first. Data
 word i holds row bits [15i+14:15i] in its bits [14:0]. Bits above the macro's
 width (bits [134:128] for a 128-bit macro, [134:64] for a 64-bit macro) must
 be 0. In WRITE_ENTRY, data bits [29:24] must be 0. Bits [14:8] of the address
-word and bits [14:4] of the entry and register words are not used. Send them as
+and register words and bits [14:4] of the entry word are not used. Send them as
 0, and send the slot words of a FETCH as 16'h8000. The check word covers these
-bits, but the target does not check their values.
+bits, but the target does not check their values. All eight address bits of a
+register word count, so a register address of 16 or more names no register,
+even when its low four bits match one (address 18 is not TONE_MASK).
 
 Check word
 ~~~~~~~~~~

@@ -58,11 +58,18 @@ $(MASK_CONES): $(call stamp,mask_cones)
 	python3 flow/lib/eco_cones.py --changed $(MASK_SYNTH_NETLIST) --layout $(SPARES_BLOCK)/7_eco.v \
 	  --lef $(ECO_LEFS) --keep-nets $(ECO_KEPT_NETS) --out $@
 
+# Sign-off's parasitics of the base, on which the ECO orders the return word's bits by slack
+MASK_START_PARASITICS := $(SPARES_BLOCK)/signoff/eco_start/parasitics
+$(MASK_START_PARASITICS)/SS.spef: $(SPARES_BLOCK)/7_eco.def $(SPARES_BLOCK)/7_eco.gds
+	$(SPARES_SIGNOFF) --only parasitics --out $(SPARES_BLOCK)/signoff/eco_start
+
 STAMP_INPUTS_8_mask_edit = $(MASK_START) $(MASK_CONES) flow/discriminator/eco_tone_mask.tcl flow/lib/eco_spares.tcl \
-  flow/lib/eco_edit.tcl flow/lib/load.tcl $(SPARES_FLOW_DIR)/$(DESIGN)/setup.tcl
+  flow/lib/eco_edit.tcl flow/lib/load.tcl $(SPARES_FLOW_DIR)/$(DESIGN)/setup.tcl $(MASK_START_PARASITICS)/SS.spef
+$(call stamp,8_mask_edit): $(MASK_START_PARASITICS)/SS.spef
 $(MASK_BLOCK)/8_mask_edit.odb $(MASK_BLOCK)/8_mask_edit.def $(MASK_BLOCK)/8_mask_nets.txt: $(call stamp,8_mask_edit)
 	@mkdir -p $(MASK_BLOCK)/logs
 	$(MASK_ENV) START_DB=$(MASK_START) ECO_CONES=$(MASK_CONES) ECO_CHANGE_LIST=$(MASK_CHANGES) \
+	  ECO_PARASITICS=$(MASK_START_PARASITICS) \
 	  $(PNR_BATCH) flow/discriminator/eco_tone_mask.tcl 2>&1 | tee $(MASK_BLOCK)/logs/8_mask_edit.log
 
 STAMP_INPUTS_8_mask_route = $(MASK_BLOCK)/8_mask_edit.def $(MASK_BLOCK)/8_mask_nets.txt flow/lib/eco_route_held.tcl
@@ -105,6 +112,21 @@ $(MASK_BENCH): $(MASK_DESIGN) mask/bench_design.py
 
 mask-own-bench: $(MASK_BENCH)
 	@tclsh tools/bench.tcl $(MASK_BLOCK)/own_bench $(THREADS) $(MASK_BENCH)
+
+# The mask bench's patterns run must fail on the grade's RTL, which has no mask
+MASK_CASE := $(MASK_BLOCK)/cases/no_mask
+.PHONY: mask-bench-case
+mask-bench-case: $(MASK_DESIGN) $(GRADE_DESIGN)
+	@echo "mask-bench-case: the mask bench on the grade's RTL"
+	@rm -rf $(MASK_CASE)
+	@mkdir -p $(MASK_CASE)
+	@python3 mask/bench_design.py $(MASK_COPY) --rtl $(GRADE_COPY) --plusargs +test=patterns > $(MASK_CASE)/design.json
+	@if tclsh tools/bench.tcl $(MASK_CASE)/bench $(THREADS) $(MASK_CASE)/design.json > $(MASK_CASE)/bench.log 2>&1; then \
+	  cat $(MASK_CASE)/bench.log; echo "mask-bench-case: the missing mask went unnoticed"; exit 1; fi
+	@grep -q -r 'register 2 reads 00000000' $(MASK_CASE)/bench \
+	  || { cat $(MASK_CASE)/bench.log; echo "mask-bench-case: the bench failed for another reason"; exit 1; }
+	@grep -h -m 1 'register 2 reads' $(MASK_CASE)/bench/*.log | sed 's/^/mask-bench-case: /'
+	@echo "mask-bench-case: the missing mask was caught"
 
 # Sign-off of 2.1 with the project's own checks, the floorplan check, the twelve slots at the grade's clock and
 # the views on its layout and RTL. The four-state run also watches the mask, which has no reset pin.

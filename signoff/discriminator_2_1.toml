@@ -97,7 +97,7 @@ start = "$build/discriminator_1250mhz_spares/7_eco.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree", "ports"]
 layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
-# Only the nets whose pins the ECO changes are rerouted: its change list counts 118
+# Only the nets whose pins the ECO changes are rerouted: its change list counts 130
 [[goal]]
 figure = "nets_rerouted"
-max = 118
+max = 130
