@@ -35,8 +35,13 @@ set_keep_hierarchy -in_place accumulator_file
 # Sources
 read_rtl -top $top {*}$env(SYNTH_SOURCES)
 
-# Keep registers as written, for the proofs against the RTL
-set_register_policy keep
+# Keep registers as written, for the proofs against the RTL, and as an earlier synthesis kept them where one is
+# named
+if {[info exists env(SYNTH_LIKE_NETLIST)] && $env(SYNTH_LIKE_NETLIST) ne ""} {
+    set_register_policy -like $env(SYNTH_LIKE_NETLIST) keep
+} else {
+    set_register_policy keep
+}
 set_keep_registers
 set_design_rules -same_polarity
 
@@ -49,10 +54,17 @@ set_dont_touch [get_nets {core_reset_n ring_reset_n core_reset_ring_n bridge_res
 # Constraints
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-# Build
+# Build, as an earlier synthesis built its operators where one is named, so that a small change of the text
+# can be proved against the netlist of that synthesis
+set like {}
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+    set like [list -like $env(SYNTH_LIKE)]
+    puts "synthesis: operators built as in $env(SYNTH_LIKE)"
+}
 puts "synthesis: building $top at $env(SYNTH_THREADS) threads"
-synthesize -stages $out/stages
+synthesize -stages $out/stages {*}$like
 write_netlist -flat -paths $out/$top.v
+report_choices > $out/choices.txt
 
 # Reports
 report_results > $out/results.txt

@@ -31,8 +31,11 @@ SYNTH_DIR := $(BLOCK)/1_synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 # The functional constraints, the 1.0 file unless a grade names its own, which reads 1.0's
 FUNC_SDC ?= constraints/func.sdc
+# The choices and netlist of an earlier synthesis that this one follows, for a change that is proved against it
+SYNTH_LIKE ?=
+SYNTH_LIKE_NETLIST ?=
 STAMP_INPUTS_synth = $(RTL_FILES) tools/synthesize.tcl constraints/func.sdc constraints/common.sdc \
-    /opt/signoff/sdc.tcl $(SLOW_LIBS) $(MACRO_LIBS) $(filter-out constraints/func.sdc,$(FUNC_SDC))
+    /opt/signoff/sdc.tcl $(SLOW_LIBS) $(MACRO_LIBS) $(filter-out constraints/func.sdc,$(FUNC_SDC)) $(SYNTH_LIKE) $(SYNTH_LIKE_NETLIST)
 STAMP_NOTE_synth = $(shell $(SYNTHESIS) --version) $(SYNTH_VT)
 
 # $(call synthesize,FOLDER,SOURCES)
@@ -40,7 +43,8 @@ define synthesize
 	@echo "synthesis: $(DESIGN) into $(1)"
 	@rm -rf $(1)
 	@mkdir -p $(1)
-	@SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
+	@SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_LIKE=$(SYNTH_LIKE) \
+	  SYNTH_LIKE_NETLIST=$(SYNTH_LIKE_NETLIST) \
 	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_SOURCES="$(2)" SYNTH_SDC=$(FUNC_SDC) \
 	    $(SYNTHESIS) tools/synthesize.tcl > $(1)/synthesis.log 2>&1 \
 	    || { tail -20 $(1)/synthesis.log; exit 1; }
