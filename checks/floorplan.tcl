@@ -77,8 +77,14 @@ proc spare_area {def} {
   set handle [open $def]
   set text [read $handle]
   close $handle
+  set start [string first "\nCOMPONENTS " $text]
+  set end [string first "\nEND COMPONENTS" $text]
+  if {$start < 0 || $end < $start} {
+    error "check: no COMPONENTS in $def"
+  }
+  set components [string range $text $start $end]
   set area 0.0
-  foreach {line master} [regexp -all -inline -line {^\s*-\s+spare_\S+\s+(\S+)} $text] {
+  foreach {line master} [regexp -all -inline -line {^\s*-\s+spare_\S+\s+(\S+)} $components] {
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL"} {
       error "check: no master $master for a spare cell"

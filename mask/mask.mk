@@ -23,9 +23,14 @@ mask-copy: $(MASK_DESIGN)
 mask-lint: $(MASK_DESIGN)
 	@$(MAKE) --no-print-directory lint BLOCK=$(MASK_BLOCK) RTL_FILES="$(MASK_RTL_FILES)"
 
-# Release 2.1's netlist, synthesized as the grade's, which the ECO is compared with
+# Release 2.1's netlist, synthesized as the grade's but with the base's registers and, where they fit, its
+# operators' builds: the ECO is found by comparing it with the base register by register, and sign-off proves
+# the ECO's netlist against it. Built freely, MAC lane 0's low product came out unlike the base's (run 31).
+MASK_LIKE := $(SPARES_BLOCK)/1_synth/choices.txt
 mask-synth: $(MASK_DESIGN)
-	@$(MAKE) --no-print-directory synth BLOCK=$(MASK_BLOCK) RTL_FILES="$(MASK_RTL_FILES)" FUNC_SDC=$(GRADE_SDC)
+	@$(SPARES_MAKE) synth
+	@$(MAKE) --no-print-directory synth BLOCK=$(MASK_BLOCK) RTL_FILES="$(MASK_RTL_FILES)" FUNC_SDC=$(GRADE_SDC) \
+	  SYNTH_LIKE=$(MASK_LIKE) SYNTH_LIKE_NETLIST=$(SPARES_BLOCK)/1_synth/$(DESIGN).v
 
 # The locked bench and the mask's own bench, with mutants and coverage on 2.1's RTL
 mask-function: $(MASK_DESIGN)

@@ -6,6 +6,9 @@ source $::env(FLOW_DIR)/lib/eco_spares.tcl
 
 read_views
 read_db $::env(START_DB)
+set ::clock_tree_built 1
+read_timing
+read_spef $::env(ECO_PARASITICS)/SS.spef
 source $::env(ECO_CONES)
 file mkdir $results_dir/reports
 set block [ord::get_db_block]
@@ -83,10 +86,12 @@ puts [format "eco: decode placed about (%.1f %.1f) um" $control_x $control_y]
 
 set changes {}
 
-# Add a gate on the spare of its master nearest a place, and return its output net
-proc gate {label master x y inputs {output ""}} {
+# Add a gate on the spare of its master nearest a place, or on a spare already taken, and return its output net
+proc gate {label master x y inputs {output ""} {inst ""}} {
   global changes
-  set inst [take_spare $master $x $y]
+  if {$inst eq ""} {
+    set inst [take_spare $master $x $y]
+  }
   $inst setDoNotTouch 0
   if {$output eq ""} {
     set output [layout_net "tone_mask_$label" 1]
@@ -100,7 +105,8 @@ proc gate {label master x y inputs {output ""}} {
   return $output
 }
 
-# Address 2 with opcode 10x while executing: WRITE_REG (100) or READ_REG (101) of TONE_MASK
+# Address 2 with opcode 10x while executing: WRITE_REG (100) or READ_REG (101) of TONE_MASK. The read-back
+# also waits for the core reset, which clears the return word in a cycle in which executing is still high.
 set x $control_x
 set y $control_y
 set high_23 [gate address_23 NAND2x1_ASAP7_75t_R $x $y [list A [lindex $address_n 2] B [lindex $address_n 3]]]
@@ -115,15 +121,34 @@ set opcode_2 [gate opcode_2 NOR2x1_ASAP7_75t_R $x $y [list A $zeros_n B [lindex 
 set select_n [gate select NAND2x1_ASAP7_75t_R $x $y [list A $opcode_2 B $one_1]]
 set opcode_0 [gate opcode_0 INVx1_ASAP7_75t_R $x $y [list A [lindex $opcode_n 0]]]
 set write_gate [gate write NOR2x1_ASAP7_75t_R $x $y [list A $select_n B $opcode_0]]
-set read [gate read NOR2x1_ASAP7_75t_R $x $y [list A $select_n B [lindex $opcode_n 0]]]
+set read_ready_n [gate read_reset NAND2x1_ASAP7_75t_R $x $y [list A $opcode_0 B $core_reset_n]]
+set read_gate [gate read NOR2x1_ASAP7_75t_R $x $y [list A $select_n B $read_ready_n]]
 set write_n_gate [gate write_n INVx1_ASAP7_75t_R $x $y [list A $write_gate]]
 
-# Buffer the load selects, which reach all eight bits: from the x1 gates their slew cost 180 ps at SS
+# Buffer the selects, which reach all eight bits: from the x1 gates their slew cost 180 ps at SS
 set write [gate write_buffer BUFx2_ASAP7_75t_R $x $y [list A $write_gate]]
 set write_n [gate write_n_buffer BUFx2_ASAP7_75t_R $x $y [list A $write_n_gate]]
+set read [gate read_buffer BUFx2_ASAP7_75t_R $x $y [list A $read_gate]]
 
 # Clear while both resets are asserted in the core domain
 set clear [gate clear NOR2x1_ASAP7_75t_R $x $y [list A $core_reset_n B $ring_reset_n]]
+
+# Take the read-back gates first, the return word's bit with the least setup slack on the base first, each
+# between its register and the gate that drives its data input: the gate adds to a path of the base
+set read_back_spares [dict create]
+set read_back_order {}
+for {set t 0} {$t < $tones} {incr t} {
+  set response [register_inst "u_control_status.response_data\[$t\]"]
+  lappend read_back_order [list $t [get_property [get_pins "$response/D"] slack_max] $response]
+}
+foreach entry [lsort -real -index 1 $read_back_order] {
+  lassign $entry t slack response
+  set driver [[[[[$block findInst $response] findITerm D] getNet] getFirstOutput] getInst]
+  lassign [mean_place [list $response [$driver getName]]] target_x target_y
+  dict set read_back_spares $t [take_spare AO21x1_ASAP7_75t_R $target_x $target_y]
+  puts [format "eco: return word bit %d, %.1f ps on the base, read back on %s" $t $slack \
+    [[dict get $read_back_spares $t] getName]]
+}
 
 # Per tone: the mask bit and its next state, its term in the erasure and its read-back on the return word
 for {set t 0} {$t < $tones} {incr t} {
@@ -142,14 +167,18 @@ for {set t 0} {$t < $tones} {incr t} {
     set mask_n [layout_net "tone_mask_n\[$t\]" 1]
     [$flop findITerm QN] connect $mask_n
   }
-  set erase [gate erase_$t NAND2x1_ASAP7_75t_R $erased_x $erased_y [list A $done_erased_n B $mask_n]]
+  # Drive the 60 um to the decision unit from a buffer beside the bit, since the flop alone broke the slew limit
+  lassign [mean_place [list [$flop getName]]] flop_x flop_y
+  set mask_far [gate mask_buffer_$t BUFx2_ASAP7_75t_R $flop_x $flop_y [list A $mask_n]]
+  set erase [gate erase_$t NAND2x1_ASAP7_75t_R $erased_x $erased_y [list A $done_erased_n B $mask_far]]
   move_data_input $erased $erase
 
   set mask [gate mask_$t INVx1_ASAP7_75t_R $response_x $response_y [list A $mask_n]]
   set old_response [[[$block findInst $response] findITerm D] getNet]
   set response_d [layout_net "tone_mask_response_d\[$t\]" 1]
   move_data_input $response $response_d
-  gate read_back_$t AO21x1_ASAP7_75t_R $response_x $response_y [list A1 $read A2 $mask B $old_response] $response_d
+  gate read_back_$t AO21x1_ASAP7_75t_R $response_x $response_y [list A1 $read A2 $mask B $old_response] $response_d \
+    [dict get $read_back_spares $t]
 
   # Hold, load or clear the bit: D = !clear & (write ? value : mask)
   set keep_n [gate keep_$t AO22x1_ASAP7_75t_R $x $y [list A1 $write A2 $value_n B1 $write_n B2 $mask_n]]

@@ -20,11 +20,13 @@ set spare_cluster {
 set spare_tie_master TIELOx1_ASAP7_75t_R
 set spare_tie_loads 16
 
-# Cluster places: a grid over the L, and more clusters around the units that late changes touch most
+# Cluster places: a grid over the L, and more clusters around the units that late changes touch most. The
+# control clusters centre on the control registers, where a new register's read-back joins the return word,
+# and not on the ring bridge: around both, a read-back gate stood 24 um from its register (run 31).
 set spare_grid_pitch 24.0
 set spare_dense_pitch 6.48
 set spare_dense_units {
-  control {u_control_status u_ring_bridge} 8
+  control {u_control_status} 8
   decide {u_decide} 3
   write_back {u_write_back} 3
 }
