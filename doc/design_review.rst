@@ -10,8 +10,10 @@ column so that the L meets the starting utilization. Rows E1 to E4 come from
 the review of release 1.1, the saturation erasure delivered as an ECO on the
 routed 1.0 layout. Rows G1 to G5 come from the review of the 1.25 GHz grade
 (release 2.0), which runs release 1.1's function with ``clk`` at 0.8 ns in a
-layout of its own inside 1.0's outline. A later change to the architecture is
-reviewed in the same way and adds its rows here.
+layout of its own inside 1.0's outline. Rows M1 to M5 come from the review of
+release 2.1, the tone mask delivered as a metal-only ECO on a spare-cell base
+of the grade. A later change to the architecture is reviewed in the same way
+and adds its rows here.
 
 The review of the second outline worked pin rows against face lengths, track
 counts through the SRAM channels and over the macros for the 288 bits of SRAM
@@ -326,3 +328,68 @@ stated outcome, and low when it breaks a rule in a corner case.
        stage, and the release stays at cycle 35.
      - ``overrun`` of the locked testbench, which passes unchanged at 0.8 ns
        (run 26)
+   * - M1. A core reset clears the mask with no sign to the host
+     - With TONE_MASK = 8'h08 and a core reset alone in mid-traffic, a beat
+       with stride index 0 right after the reset starts a window while the
+       bridge takes no request for 127 cycles, and the words at about cycles
+       80 and 112 carry tone 3 at full confidence. The integration notes say
+       that a core reset needs no reload, so the mask can stay clear for good.
+     - high
+     - The mask is configuration, kept through a reset of one domain alone
+       and cleared only while both resets are asserted in the core domain.
+     - The mask testbench's core reset alone and ring reset alone with a mask
+       set, first words after each checked, and both resets clearing it; the
+       four-state run of 2.1 watching the mask after both resets, and its
+       failing case with the mask forced unknown (runs 31 and 32)
+   * - M2. Nothing ties a rebuilt spare base to the signed-off one
+     - The ``[frozen]`` start is whatever ``make signoff`` has just built. The
+       base shares flow scripts with 1.0 and 2.0, so a later edit moves cells
+       in the base, the ECO is made on the moved base, and the frozen check
+       and the record tolerance both pass while the metal masks no longer fit
+       the first base.
+     - high
+     - A digest of the signed-off base's masters, origins and orientations,
+       fill and ties included, and of its rows is committed, and make checks
+       it before the ECO.
+     - ``make spares-digest-check``, and ``spares-digest-case``, which fails
+       on the base with one cell moved by a site (run 30)
+   * - M3. The router's moves defeat the frozen layer list
+     - The ECO's nets run to the decision unit and the return word. The
+       incremental router also moves neighbouring wires and clock trunks on
+       M5 to M7, so ``layers`` limited to the new nets' needs fails on one
+       moved trunk, and ``layers`` widened to every metal passes while 13
+       masks change.
+     - medium
+     - The changed nets are routed with every other net held as special
+       wiring and spliced in, and a goal bounds the rerouted nets by those
+       whose pins changed. The layers that may change are fixed before the
+       run. The router still reroutes each changed net in full, and 16 of them
+       ran partly on M5 to M7, so the ECO changes M1 to M7 with V1 to V6 and
+       keeps V7 to V9, M8, M9 and the grid, which the ``[frozen]`` table
+       lists. No other net and no clock trunk moves.
+     - The frozen check of ``discriminator_2_1`` with base_layers,
+       clock_tree, the kept layers and the nets_rerouted goal (run 31)
+   * - M4. A patched locked bench stops being the locked bench
+     - Masked words need changes to the locked model and testbench. Put in a
+       patch, they make 2.1's bench another bench, while a release counts its
+       coverage and mutants as the locked bench's.
+     - medium
+     - The locked bench with the 1.1 bench patch runs on 2.1 unchanged, since
+       the mask resets to 0 and that bench never writes address 2. The mask's
+       runs are a testbench of their own, an extra bench of 2.1's
+       configuration, and the release bars hold on the locked bench alone.
+     - The locked bench on 2.1, the mask testbench as an extra bench, and the
+       release run (runs 32 and 33)
+   * - M5. An exact rule for a write during a window cannot hold at the ring
+       ports
+     - A WRITE_REG reaches ``clk`` through a two-flop synchronizer. With the
+       request level changing inside the first flop's setup window, silicon
+       executes it in cycle E or E + 1, and if E + 1 is the cycle in which a
+       tone of word n takes the mask, that tone can get either mask, while
+       RTL and gate simulation always show one.
+     - low
+     - The rule is stated in core cycles from the write's execution, with the
+       per-tone order for a word in formation, and at the ring ports the
+       interface gives the one-cycle window in which either mask may apply.
+     - The mask testbench's writes at every cycle of a stride, which accept
+       either mask inside the window and check exactly outside it (run 32)

@@ -400,6 +400,40 @@ What the faster slots need:
 - Scan: eight chains as in 1.0, 767 flops on each core chain and 250 on the
   ring chain (run 25). The chain ports and their order do not change.
 
+Release 2.1, the tone mask
+--------------------------
+
+Release 2.1 is the 1.25 GHz grade with a tone mask, so that the decoder gives
+parked qubits no weight. Set bit t of TONE_MASK (register address 2) to erase
+tone t in every word: its confidence reads 0 and its decision bit is kept, as
+for a tone erased by a clipped sum. Everything else is 2.0's, at the same
+clocks, budgets and port timing, and a block whose mask is never written
+behaves as 2.0.
+
+Using the mask:
+
+- Write TONE_MASK with a WRITE_REG to address 2, bits 7:0 of the value, and
+  read it back with a READ_REG. Addresses 3 and up still read 0 and ignore
+  writes, in every release.
+- The mask is configuration, like the SRAM rows. A core reset alone or a ring
+  reset alone keeps it, so you need not write it again after either. It is
+  cleared only while both resets are asserted together, as at power-up.
+- Write it between windows where you can. A write during traffic takes effect
+  tone by tone: each word takes the old mask for its lower tones and the new
+  mask for the rest, as the Readout discriminator interface gives under Tone
+  mask writes. Every word whose previous word left at least two cycles after
+  the write was executed takes the new mask for all its tones.
+
+Release 2.1 is a metal-only change of the grade's spare-cell base
+(``discriminator_1250mhz_spares``), whose base layers are signed off in their
+own right and checked against the digest in ``mask/base_digest.txt``. The ECO
+uses 75 of the base's 468 spare cells and changes the masks of M1 to M7 and V1
+to V6. The base's cells, fill, pins, outline and clock tree, and V7 to V9, M8,
+M9 and the grid, are unchanged. The views in
+``build/discriminator_2_1/handoff/`` have the same abstract as 1.0's, so the
+faster controller's 12 slots take 2.1 as they take 2.0. Take 2.1's views as a
+whole, since its Liberty arcs are its own.
+
 Loading the SRAMs
 -----------------
 

@@ -620,7 +620,7 @@ is written with the kit's cells, whose flip-flops have only an inverted output.
      - A buffer and a delay cell
 
 TONE_MASK itself, the largest of these, takes 8 flip-flops, 8 AO22, 8 AO21, 15
-NOR2, 14 NAND2 and 10 INV.
+NOR2, 15 NAND2 and 10 INV, and 11 buffers for its long wires (run 31).
 
 Spare clusters
 ~~~~~~~~~~~~~~
@@ -683,9 +683,11 @@ counts the spares into the starting utilization, which stays at most 55%: the
 
 Twelve clusters lie on a 24 um grid over the rows of the whole L, and 14 more
 around the units that late changes touch most. These are 8 around the control
-and status registers with the ring bridge, 3 around the decision unit and 3
-around the write-back, on rings about each unit's mean cell place, 6.48 um
-(24 rows) apart. No cluster stands inside the file's fence or its margin, in
+and status registers, where a new register's read-back joins the return word,
+3 around the decision unit and 3 around the write-back, on rings about each
+unit's mean cell place, 6.48 um (24 rows) apart. Centred on the control
+registers and the ring bridge together, the read-back gates stood up to 24 um
+from the return word's registers and missed setup (runs 30 and 31). No cluster stands inside the file's fence or its margin, in
 a placement blockage, or in the strip between lane B's weight column and the
 notch's west face above the fence, where the grade's global route overflowed
 (run record 24).
@@ -721,12 +723,15 @@ pins are on M1 and are reached through V1. The new nets within a cluster and
 between clusters near the control registers are a few um long, and the
 longest run from the control clusters to the decision unit's clusters and
 the return word's registers, about 60 um across the south of the L. M2 and M4
-run east and west and M3 north and south, so M2 to M4 with V1 to V3 carry
-both directions without using the clock trunks' layers. The ECO may
-therefore change M1 to M4 with V1 to V3, and nothing above. The ``layers`` of
-2.1's ``[frozen]`` table lists the layers whose wires, vias and fill must stay
-as they are: V0, V4 to V9, M5 to M9 and the pad layer. M5 to M7, which carry
-the clock trunks, and the grid on M8 and M9 never change.
+run east and west and M3 north and south, so the ECO routes on M2 to M4, away
+from the clock trunks' layers. The router rips up the whole of every net whose
+pins change, though, so a net that gains or loses a pin is rerouted in full on
+M2 to M4, and its old wires go. Of TONE_MASK's 130 such nets, 16 ran partly on
+M5 to M7 in the base: the request copy's outputs, which reach the old decode
+and the file, ``core_reset_n``, and the inverter that fed all eight erasure
+flags, which loses its loads. Their vias and wires on V4 to V6 and M5 to M7
+therefore go, and the ECO changes M1 to M7 with V1 to V6. V7 to V9, M8, M9 and
+the grid never change, and 2.1's ``[frozen]`` table lists them as kept.
 
 Base digest
 ~~~~~~~~~~~
