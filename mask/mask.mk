@@ -64,9 +64,9 @@ $(MASK_CONES): $(call stamp,mask_cones)
 	  --lef $(ECO_LEFS) --keep-nets $(ECO_KEPT_NETS) --out $@
 
 # Sign-off's parasitics of the base, on which the ECO orders the return word's bits by slack
-MASK_START_PARASITICS := $(SPARES_BLOCK)/signoff/eco_start/parasitics
+MASK_START_PARASITICS := $(SPARES_BLOCK)/signoff/mask_start/parasitics
 $(MASK_START_PARASITICS)/SS.spef: $(SPARES_BLOCK)/7_eco.def $(SPARES_BLOCK)/7_eco.gds
-	$(SPARES_SIGNOFF) --only parasitics --out $(SPARES_BLOCK)/signoff/eco_start
+	$(SPARES_SIGNOFF) --only parasitics --out $(SPARES_BLOCK)/signoff/mask_start
 
 STAMP_INPUTS_8_mask_edit = $(MASK_START) $(MASK_CONES) flow/discriminator/eco_tone_mask.tcl flow/lib/eco_spares.tcl \
   flow/lib/eco_edit.tcl flow/lib/load.tcl $(SPARES_FLOW_DIR)/$(DESIGN)/setup.tcl $(MASK_START_PARASITICS)/SS.spef
