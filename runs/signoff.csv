@@ -39,6 +39,26 @@ discriminator_1250mhz,stride_lane_cycles,256
 discriminator_1250mhz,synth_cells,25488
 discriminator_1250mhz,timed_endpoints,24250
 discriminator_1250mhz,wire_length_um,321873
+discriminator_1250mhz_spares,bench_decision_latency_cycles,80
+discriminator_1250mhz_spares,bench_mac_lanes,8
+discriminator_1250mhz_spares,bench_stride_cycles,32
+discriminator_1250mhz_spares,bench_workload_end_ns,310866
+discriminator_1250mhz_spares,bench_workload_start_ns,307550
+discriminator_1250mhz_spares,cell_area_um2,4725.45
+discriminator_1250mhz_spares,core_area_um2,29117.9
+discriminator_1250mhz_spares,die_area_um2,29487.7
+discriminator_1250mhz_spares,excepted_endpoints,716
+discriminator_1250mhz_spares,exceptions,13
+discriminator_1250mhz_spares,hold_slack_ns,0.006684
+discriminator_1250mhz_spares,latency_beyond_stride,48
+discriminator_1250mhz_spares,max_delays_ns,10.8
+discriminator_1250mhz_spares,period_ns,0.8
+discriminator_1250mhz_spares,power_mw,65.917
+discriminator_1250mhz_spares,setup_slack_ns,0.020247
+discriminator_1250mhz_spares,stride_lane_cycles,256
+discriminator_1250mhz_spares,synth_cells,25488
+discriminator_1250mhz_spares,timed_endpoints,24302
+discriminator_1250mhz_spares,wire_length_um,327486
 discriminator_1_1,bench_decision_latency_cycles,80
 discriminator_1_1,bench_mac_lanes,8
 discriminator_1_1,bench_stride_cycles,32
@@ -59,3 +79,23 @@ discriminator_1_1,stride_lane_cycles,256
 discriminator_1_1,synth_cells,24388
 discriminator_1_1,timed_endpoints,24246
 discriminator_1_1,wire_length_um,299249
+discriminator_2_1,bench_decision_latency_cycles,80
+discriminator_2_1,bench_mac_lanes,8
+discriminator_2_1,bench_stride_cycles,32
+discriminator_2_1,bench_workload_end_ns,310866
+discriminator_2_1,bench_workload_start_ns,307550
+discriminator_2_1,cell_area_um2,4725.45
+discriminator_2_1,core_area_um2,29117.9
+discriminator_2_1,die_area_um2,29487.7
+discriminator_2_1,excepted_endpoints,716
+discriminator_2_1,exceptions,13
+discriminator_2_1,hold_slack_ns,0.006692
+discriminator_2_1,latency_beyond_stride,48
+discriminator_2_1,max_delays_ns,10.8
+discriminator_2_1,period_ns,0.8
+discriminator_2_1,power_mw,65.9223
+discriminator_2_1,setup_slack_ns,0.019538
+discriminator_2_1,stride_lane_cycles,256
+discriminator_2_1,synth_cells,25567
+discriminator_2_1,timed_endpoints,24318
+discriminator_2_1,wire_length_um,329380
