@@ -90,14 +90,23 @@ Timing before and after repair
      - First ECO (try 1)
      - After repair (try 5)
    * - Setup at SS, functional
-     - -31.1 (9 endpoints)
-     - see run 33
+     - -31.1, 9 endpoints miss
+     - +19.5, none misses
+   * - Hold at FF
+     - met (figure not kept)
+     - +6.7
    * - Slew over the limit
-     - 0
+     - 0 (the far mask wires came with try 2)
      - 0
    * - Worst new path
-     - request copy to mask bit, 0.96 ns of arrival
-     - within the period
+     - request copy to a mask bit, 0.96 ns of arrival against 0.93 required
+     - no new path among the worst
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 116
+     - 0, 0, 0, 0; 130
+
+Sign-off of try 5 passed 29 checks, every one but the record check, which
+had no row for 2.1 yet.
 
 The release figures come from the clean rebuild, run 33. What this run did not
 reach: the ECO changes five more masks (M5 to M7, V4 to V6) than the new nets

@@ -312,21 +312,67 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      - 4,623
      - ``23_grade_1250mhz.rst``
+   * - 30
+     - ``44ca58d``
+     - spare base, three cluster placements, the last signed off but for the record
+     - +20.2
+     - 0
+     - +6.7
+     - 19
+     - 0
+     - 4,725
+     - ``30_spare_base.rst``
+   * - 31
+     - ``44ca58d``
+     - 2.1 ECO, five tries, the last signed off but for the record
+     - +19.5
+     - 0
+     - +6.7
+     - 0 (ECO nets)
+     - 0
+     - 4,725
+     - ``31_tone_mask_eco.rst``
+   * - 32
+     - ``ed27be0``
+     - 2.1 function: locked bench and mask testbench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``32_tone_mask_bench.rst``
+   * - 33
+     - ``5f3d7a4``
+     - clean rebuild of 1.0, 1.1, 2.0, spare base and 2.1, all PASS, ``--record``
+     - +19.5 (2.1)
+     - 0
+     - +6.7
+     - 0 (ECO nets)
+     - 0
+     - 4,725
+     - ``33_release_2_1.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
 changes need a reason from a report, a review or a failing test. Release 1.1 changes
-the RTL only through the patch in ``eco/``, applied to a copy, and release 2.0
-only through ``grade/rtl.patch``, applied after it to a copy of its own.
+the RTL only through the patch in ``eco/``, applied to a copy, release 2.0
+only through ``grade/rtl.patch``, applied after it to a copy of its own, and
+release 2.1 only through ``mask/rtl.patch``, applied after both.
 
-``signoff.csv`` holds the main figures of the three releases, as the sign-off
+``signoff.csv`` holds the main figures of the releases, as the sign-off
 command's ``--record`` wrote them, under the names ``discriminator`` (1.0, the
-same figures as run 13), ``discriminator_1_1`` (1.1, run 21) and
-``discriminator_1250mhz`` (2.0, run 28). Each configuration's record check reads
-its own rows. ``discriminator_placed.png``
+same figures as run 13), ``discriminator_1_1`` (1.1, run 21),
+``discriminator_1250mhz`` (2.0, run 28), ``discriminator_1250mhz_spares`` (the
+spare base) and ``discriminator_2_1`` (2.1), both from run 33. Each
+configuration's record check reads its own rows. ``discriminator_placed.png``
 and ``discriminator_routed.png`` show the 1.0 layout as placed and after the
 timing ECO (run 13). ``discriminator_1_1_placed.png`` marks the cells of the
 1.1 ECO as placed before routing, and ``discriminator_1_1_routed.png`` shows the
 routed 1.1 layout (run 21). ``discriminator_1250mhz_placed.png`` and
 ``discriminator_1250mhz_routed.png`` show the 1.25 GHz grade's layout as placed
-and after its ECO (run 25).
+and after its ECO (run 25). ``discriminator_1250mhz_spares_placed.png`` marks
+the spare cells of the placed base, and ``discriminator_2_1_routed.png`` the
+ECO's spare gates and routed nets on 2.1's layout (runs 30 and 31). The
+ECO's change list, ``discriminator_2_1_eco_changes.txt``, is written by the
+ECO script.
