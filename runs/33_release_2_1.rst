@@ -67,5 +67,9 @@ views-same check with its failing case passed on each level.
      - 130, none
      - 130
 
-Run 34 is the sign-off command's release run on run 33's 2.1 layout, from the
-working checkout; its verdict is recorded in ``runs/README.rst``.
+Run 34: ``signoff run signoff/discriminator_2_1.toml --release`` on run 33's
+layout from the working checkout at ``829569c``, lock and record included:
+
+.. code-block:: text
+
+   SIGNOFF PASS discriminator_2_1: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -352,6 +352,16 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      - 4,725
      - ``33_release_2_1.rst``
+   * - 34
+     - ``829569c``
+     - 2.1 release run on run 33's layout, PASS, 30 passed, nothing pending
+     - +19.5
+     - 0
+     - +6.7
+     - 0 (ECO nets)
+     - 0
+     - 4,725
+     - ``33_release_2_1.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
