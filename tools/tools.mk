@@ -88,3 +88,14 @@ eco-bench: $(ECO_DESIGN)
 	@tclsh tools/bench.tcl $(ECO_BLOCK)/bench $(THREADS) $(ECO_DESIGN)
 
 include tools/own_checks.mk
+
+# Feedline row synthesis, with the slices as hardened blocks read from their Liberty
+# $(call synthesize_row,FOLDER,SOURCES,SLICE_LIBERTY)
+define synthesize_row
+	@echo "synthesis: feedline_row into $(1)"
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@$(SYNTHESIS) --top feedline_row $(addprefix --lib ,$(SLOW_LIBS)) --lib $(3) --threads $(THREADS) --same-polarity \
+	    -o $(1)/feedline_row.v $(2) > $(1)/synthesis.log 2>&1 || { tail -20 $(1)/synthesis.log; exit 1; }
+	@grep -h "FLOW-040" $(1)/synthesis.log
+endef
