@@ -217,6 +217,48 @@ foreach liberty $::env(VIEWS_LIBS) {
     }
   }
   puts "views: $liberty has [expr {[dict size $ports] - $missing}] of [dict size $ports] ports"
+
+  # Scan arcs: each chain's input and output against the chain's clock, the enable against both clocks
+  set arcs [dict create]
+  foreach arc_set [join [get_timing_edges -of_objects [get_lib_cells $library/$design]]] {
+    set from [$arc_set from]
+    if {$from ne "NULL"} {
+      dict lappend arcs [get_name [$arc_set to]] [list [get_name $from] [$arc_set role]]
+    }
+  }
+  set expected [dict create $scan_enable_port {}]
+  foreach clock [list $core_clock $ring_clock] {
+    dict lappend expected $scan_enable_port [list $clock setup] [list $clock hold]
+  }
+  for {set chain 0} {$chain < $core_chains + $ring_chains} {incr chain} {
+    set clock [expr {$chain < $core_chains ? $core_clock : $ring_clock}]
+    dict set expected "scan_in\[$chain\]" [list [list $clock setup] [list $clock hold]]
+    dict set expected "scan_out\[$chain\]" [list [list $clock "Reg Clk to Q"]]
+  }
+  set role_names {setup setup hold hold {Reg Clk to Q} clock-to-output}
+  set scan_faults $faults
+  dict for {pin wanted} $expected {
+    set found {}
+    if {[dict exists $arcs $pin]} {
+      set found [dict get $arcs $pin]
+    }
+    foreach arc $wanted {
+      if {$arc ni $found} {
+        lassign $arc clock role
+        fault "$library/$design pin $pin has no [dict get $role_names $role] arc from $clock"
+      }
+    }
+    set clocks [lmap arc $wanted {lindex $arc 0}]
+    foreach arc [lsort -unique $found] {
+      lassign $arc clock role
+      if {$clock ni $clocks} {
+        fault "$library/$design pin $pin has a $role arc from $clock, which is another chain's clock"
+      }
+    }
+  }
+  if {$faults == $scan_faults} {
+    puts "views: $liberty times the [expr {$core_chains + $ring_chains}] scan chains and $scan_enable_port against their clocks"
+  }
 }
 
 puts "views: $faults faults"
