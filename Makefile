@@ -59,6 +59,7 @@ include eco/eco.mk
 include grade/grade.mk
 include mask/spares.mk
 include mask/mask.mk
+include row/row.mk
 
 # The placement stage writes its DEF and netlist beside its database
 $(PLACED_DEF) $(PLACED_NETLIST): $(BLOCK)/3_place.odb ;
