@@ -60,6 +60,7 @@ include grade/grade.mk
 include mask/spares.mk
 include mask/mask.mk
 include row/row.mk
+-include checks/row_checks.mk
 
 # The placement stage writes its DEF and netlist beside its database
 $(PLACED_DEF) $(PLACED_NETLIST): $(BLOCK)/3_place.odb ;
@@ -98,7 +99,7 @@ $(PRE_ECO)/parasitics/SS.spef $(PRE_ECO)/parasitics/FF.spef: $(FINAL_DEF) $(FINA
 # Add SIGNOFF_FLAGS=--record to renew runs/signoff.csv
 # The project's own checks and the hand-off views follow on the same layout, whatever its verdict, and
 # then release 1.1's ECO and its sign-off, release 2.0's layout and sign-off, the spare base's, and 2.1's ECO
-# and sign-off
+# and sign-off, and the feedline row's layout and both its sign-offs
 signoff: $(SYNTH_NETLIST) $(SIGNED_DEF) $(SIGNED_GDS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BLOCK)/signoff/full || status=1; \
@@ -107,6 +108,7 @@ signoff: $(SYNTH_NETLIST) $(SIGNED_DEF) $(SIGNED_GDS)
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory spares-signoff || status=1; \
 	$(MAKE) --no-print-directory mask-signoff || status=1; \
+	$(MAKE) --no-print-directory row-signoff || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -124,7 +126,7 @@ ci-check: layout-check layout-check-case
 CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
   twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case \
   grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
-  mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check
+  mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check row-ci-function
 
 ci:
 	@passed=0; failed=0; \

@@ -117,3 +117,53 @@ row-insertion:
 	  echo "}"; } > $(ROW_INSERTION_DIR)/feedline_row_insertion.tcl
 	@cp $(ROW_INSERTION_DIR)/feedline_row_insertion.tcl constraints/feedline_row_insertion.tcl
 	@cat constraints/feedline_row_insertion.tcl
+
+# Design descriptions of the two levels, from each release's patched copy
+ROW_DESIGN_1_1 := $(ROW_BLOCK)/design_1_1.json
+ROW_DESIGN_2_1 := $(ROW_BLOCK)/design_2_1.json
+$(ROW_DESIGN_1_1): $(ECO_DESIGN) row/design_row.py row/rtl/feedline_row.sv
+	@mkdir -p $(@D)
+	python3 row/design_row.py --copy $(ECO_COPY) --out $@
+$(ROW_DESIGN_2_1): $(MASK_DESIGN) row/design_row.py row/rtl/feedline_row.sv
+	@mkdir -p $(@D)
+	python3 row/design_row.py --copy $(MASK_COPY) --out $@
+
+ROW_CONFIG_1_1 := signoff/$(ROW).toml
+ROW_CONFIG_2_1 := signoff/$(ROW)_1250mhz.toml
+.PHONY: row-designs row-function row-ci-function row-early row-picture row-signoff
+row-designs: $(ROW_DESIGN_1_1) $(ROW_DESIGN_2_1)
+
+# The row's function at both levels: the lock, the design and the row bench on the slices' RTL, and in full
+# also mutants and coverage
+row-ci-function: row-designs
+	signoff run $(ROW_CONFIG_1_1) -j $(THREADS) --only lock,design,bench --out $(ROW_BLOCK)/signoff/ci_1_1
+	signoff run $(ROW_CONFIG_2_1) -j $(THREADS) --only lock,design,bench --out $(ROW_BLOCK)/signoff/ci_2_1
+
+row-function: row-designs
+	signoff run $(ROW_CONFIG_1_1) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(ROW_BLOCK)/signoff/function_1_1
+	signoff run $(ROW_CONFIG_2_1) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(ROW_BLOCK)/signoff/function_2_1
+
+# Constraints and taps of the placed row
+row-early: $(ROW_BLOCK)/3_place.def row-designs
+	signoff run $(ROW_CONFIG_2_1) -j $(THREADS) --early $< --out $(ROW_BLOCK)/signoff/early
+
+# Pictures of the routed row whole and of slice 2's channel with its decision wires and the hops beside it
+ROW_PICTURE := runs/feedline_row_routed.png
+ROW_CHANNEL_PICTURE := runs/feedline_row_channel.png
+row-picture: $(ROW_BLOCK)/6_final.def row/picture.tcl
+	DEF=$(ROW_BLOCK)/6_final.def SLICE_LEF=$(ROW_ACCESS_LEF) PICTURE=$(ROW_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit row/picture.tcl
+	DEF=$(ROW_BLOCK)/6_final.def SLICE_LEF=$(ROW_ACCESS_LEF) PICTURE=$(ROW_CHANNEL_PICTURE) AREA="360 0 420 60" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit row/picture.tcl
+	magick $(ROW_PICTURE) -colors 32 $(ROW_PICTURE)
+	magick $(ROW_CHANNEL_PICTURE) -colors 32 $(ROW_CHANNEL_PICTURE)
+
+# Sign-off of both levels on the shared layout, then the row's own checks, whatever the verdicts. The early
+# run comes first, on the placed row.
+row-signoff: row-final row-gds row-designs
+	@status=0; \
+	$(MAKE) --no-print-directory row-early || status=1; \
+	signoff run $(ROW_CONFIG_1_1) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROW_BLOCK)/signoff/full_1_1 || status=1; \
+	signoff run $(ROW_CONFIG_2_1) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROW_BLOCK)/signoff/full_2_1 || status=1; \
+	$(MAKE) --no-print-directory row-abstracts-case row-checks || status=1; \
+	exit $$status
