@@ -165,5 +165,5 @@ row-signoff: row-final row-gds row-designs
 	$(MAKE) --no-print-directory row-early || status=1; \
 	signoff run $(ROW_CONFIG_1_1) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROW_BLOCK)/signoff/full_1_1 || status=1; \
 	signoff run $(ROW_CONFIG_2_1) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROW_BLOCK)/signoff/full_2_1 || status=1; \
-	$(MAKE) --no-print-directory row-abstracts-case row-checks || status=1; \
+	$(MAKE) --no-print-directory row-abstracts-case row-check-all row-check-cases || status=1; \
 	exit $$status

@@ -16,7 +16,7 @@ puts "place: [llength $stream_nets] stream nets left without a buffer"
 # Buffer every other port that switches. The scan ports are held by case analysis in the functional
 # constraints, which the port buffering passes over, so they get theirs one at a time.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_master
-foreach port [get_ports {scan_en scan_mode scan_in*}] {
+foreach port [get_ports {scan_en scan_mode scan_in* scan_out*}] {
   insert_buffer -net [get_nets -of_objects $port] -buffer_cell $port_buffer_master
 }
 set buffers 0
