@@ -12,14 +12,23 @@ routed 1.0 layout. Rows G1 to G5 come from the review of the 1.25 GHz grade
 (release 2.0), which runs release 1.1's function with ``clk`` at 0.8 ns in a
 layout of its own inside 1.0's outline. Rows M1 to M5 come from the review of
 release 2.1, the tone mask delivered as a metal-only ECO on a spare-cell base
-of the grade. A later change to the architecture is reviewed in the same way
-and adds its rows here.
+of the grade. Rows H1 to H5 come from the review of release 2.2, the feedline
+row, a level above the block that holds its 12 slices; that review numbers them
+S1 to S5, which rows S1 to S3 of the second reading already use here. A later change to the
+architecture is reviewed in the same way and adds its rows here.
 
 The review of the second outline worked pin rows against face lengths, track
 counts through the SRAM channels and over the macros for the 288 bits of SRAM
 data per cycle, the stream buses at the inner corner, and the hold-buffer room
 at the SRAM inputs, and found no fault there. Its rows cover the power grid,
 the sizes and one figure.
+
+The review of the feedline row also worked the die area against 10-um
+channels, the decision pins' 0.48-um step, the port counts (3,144 stream and
+888 decision ports), the hop length of 58.51 um plus the channel and the
+equality of 1.1's and 2.1's abstracts, and found no fault there. It did not
+check the GDS merge and DRC of the comb outline, or the bench's time limit with
+12 slices simulated as RTL.
 
 Severity is high when the fault gives wrong decisions, loses or corrupts data
 or makes the layout impossible, medium when it breaks a stated bound or a
@@ -393,3 +402,72 @@ stated outcome, and low when it breaks a rule in a corner case.
        interface gives the one-cycle window in which either mask may apply.
      - The mask testbench's writes at every cycle of a stride, which accept
        either mask inside the window and check exactly outside it (run 32)
+   * - H1. The slices are fed only at their edges
+     - A slice's abstract obstructs its L on M1 to M9 except its M9 straps,
+       and the notch lies outside the row, so a grid in the channels and
+       margin meets a slice's straps only at its edges. Under the notch
+       (113.9 x 94.2 um) the current runs up to 94 um sideways, about 46 mV
+       at 65.6 mW, against 10.5 mV for the slice and 21 mV for the whole 3%.
+     - high
+     - Every slice strap is carried from the row's south edge up its whole
+       length and is a supply pin of the row, 192 M9 pins in all, which the
+       chip feeds from above as it would feed a slice.
+     - The row's IR check, fed at its 192 M9 supply pins (run 36)
+   * - H2. The port budgets' reference cannot be set within the locked
+       budgets
+     - The command's mean-arrival helper finds no registers at the row and
+       returns the source clock, while the slices' port registers are about
+       204 ps behind their clock pins at SS. Counted from the source, the
+       stream's setup is kinder by the insertion delays and its hold fails,
+       and 2.0's ``dec_final`` (+85.9 ps in the block) misses by about 118 ps
+       before any row wire. Compensated by a reference pin, the values leave
+       the locked ranges.
+     - high
+     - The budgets leave the locked limits. The row's constraints count them
+       from a virtual clock for each slice and clock, whose latency is the
+       row's arrival at the slice's clock pin, read before the derates, plus
+       the slice's insertion from ``make row-insertion``. A reference pin is
+       not used, because its unshared derates take 41 ps from the stream's
+       hold at FF, where the slice has 27 ps.
+     - ``make row-check-port-table``, the row's slack for each port group,
+       slice, mode and corner against the slice's own port slack less the
+       row's wire and buffer (run 36)
+   * - H3. The scan hops are not timed
+     - Every release's Liberty was written from the functional constraints,
+       with the scan inputs tied and ``scan_out`` gated by ``scan_en``, so it
+       had no arcs on ``scan_in`` or ``scan_out``. In the row's ``shift`` mode
+       the 88 hops (11 for each of 8 chains) had no setup or hold check, and
+       hold repair inserted nothing there.
+     - high
+     - The views write each release's Liberty with the scan ports' arcs too,
+       from the same layouts: setup and hold on ``scan_in`` against its
+       chain's clock, clock to output on ``scan_out``, and setup and hold on
+       ``scan_en``. The row's flow times the hops with them and repairs their
+       hold at SS and FF.
+     - ``make views-check``, which asks for the arcs, and its case, which
+       fails on a Liberty with ``scan_out[0]``'s arc removed. The row's
+       ``shift`` hold at FF on every hop, and the flat timing of the hops
+       (run 36)
+   * - H4. A row share of 1.5% leaves nothing for the chip above the row
+     - The slice's 1.5% and a row's 1.5% make the whole 3%, and the row's
+       check feeds it ideally at its own pins, so any drop from the chip's
+       bumps to those pins goes over the limit.
+     - medium
+     - The row's locked limit is 0.75% on each rail, half of what the slice
+       leaves.
+     - The row's IR check at 0.75% (run 36)
+   * - H5. A buffer at each port cannot stand on the stream ports
+     - The command asks for a buffer or pad at each port that switches. The
+       12 x 262 = 3,144 stream ports lie on the slices' pins, the notch is
+       outside the row and the L is obstructed, so no cell fits, and whether
+       the check takes a hardened block's input pin as the buffer was not
+       known.
+     - medium
+     - A ``BUFx2_ASAP7_75t_R`` stands at every port with room (resets, scan,
+       ring ends and decisions, 962 in all), and the clocks are buffered by
+       their trees. The electrical check takes none of the stream ports, so
+       a 'tool:' row in ``signoff/pending`` gives the reason, and a check of
+       the project's stands in.
+     - ``make row-check-stream-ports``, each stream port on exactly one slice
+       input pin and nothing else, and its case, which fails on a port left
+       open (run 36)

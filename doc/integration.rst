@@ -215,7 +215,9 @@ run both clocks at 100 MHz. Each ``scan_out`` is ANDed with ``scan_en``. It is
 0 in ``func``, and a joined chain passes nothing between slices in normal
 operation. Hold every ``scan_in`` at 0 in ``func``, as the block's constraints
 assume. With ``scan_mode`` at 1 the reset ports act directly on the logic.
-Shifting leaves the SRAMs untouched.
+Shifting leaves the SRAMs untouched. The Liberty times ``scan_in`` and
+``scan_out`` against their chain's clock, so your timer checks each join in
+``shift`` (see Hand-off views).
 
 Clocks and resets
 -----------------
@@ -289,7 +291,8 @@ Hand-off views
        and obstructions on M1 to M9 over the L only, leaving the notch free
    * - Liberty
      - ``discriminator_SS.lib``, ``discriminator_TT.lib`` and
-       ``discriminator_FF.lib``, each written with its corner alone
+       ``discriminator_FF.lib``, each written with its corner alone, with the
+       functional arcs and the scan ports' arcs
    * - Netlist
      - ``discriminator.v``, the final netlist after scan insertion, layout and
        the ECO
@@ -324,10 +327,10 @@ placer or a check that reads a rectilinear outline.
 The SRAM macros have typical-only timing views, which the block derates by 10%.
 Liberty arcs that pass an SRAM therefore rest on an estimate.
 
-The views' SPEF and Liberty come from the layout program's own extraction of
-the routed database, with the kit's rules, in each corner's own session.
-Sign-off extracts its own copy of the layout, read back from the DEF and the
-GDS, and times each corner in a session of its own. On the 1.0 layout the SS
+The views' SPEF and Liberty arcs come from the layout program's own
+extraction of the routed database, with the kit's rules, in each corner's own
+session. Sign-off extracts its own copy of the layout, read back from the DEF
+and the GDS, and times each corner in a session of its own. On the 1.0 layout the SS
 view's session reads +24.4 ps of setup and the FF view's session +7.0 ps of
 hold, where sign-off reads +35.3 ps and +8.2 ps. The view sessions also time
 themselves on the sign-off's parasitics and print both figures. On those
@@ -338,6 +341,29 @@ out the ports' driving cells so that the models do not count them. That part
 was not traced further. Both differences make the views the more pessimistic,
 so chip timing on them is safe, and you should not expect the sign-off's slack
 from them (run 21 in the run records gives the figures of both releases).
+
+The minimum period on each clock pin is the exception. It is set from the
+same session timed on the sign-off's parasitics, because the views'
+extraction reads the register paths about 25 ps slower at SS. For 2.1 the
+model writer gave ``clk`` 805.3 ps at SS, more than the 0.8 ns period at which
+the slice signs off, and a level above would have failed the slice on it. The
+Liberty now gives 780.4 ps.
+
+Every release's Liberty (1.0, 1.1, 2.0 and 2.1) has arcs on the scan ports as
+well, written from the same signed-off layouts. The functional constraints
+hold ``scan_in`` at 0 and gate ``scan_out`` with ``scan_en``, so a second
+session of each corner times the ``shift`` mode on the same parasitics, and a
+third frees ``scan_en``. Their models give these pins, and all other pins are
+the functional model's:
+
+- ``scan_in[i]``: setup and hold against its chain's clock (``clk`` for
+  chains 0 to 6, ``ring_clk`` for chain 7)
+- ``scan_out[i]``: clock to output from its chain's clock
+- ``scan_en``: setup and hold against both clocks
+
+The view check asks for each of these arcs and for no arc from another
+chain's clock. The Liberty cannot show that ``scan_out`` is 0 in ``func``, so
+hold it there by case analysis, as the row's functional constraints do.
 
 Release 1.1
 -----------
@@ -434,6 +460,196 @@ M9 and the grid, are unchanged. The views in
 faster controller's 12 slots take 2.1 as they take 2.0. Take 2.1's views as a
 whole, since its Liberty arcs are its own.
 
+Release 2.2, the feedline row
+-----------------------------
+
+Release 2.2 delivers the feedline row, the 12 slices of one row of feedlines
+placed and wired as one block above the slice. You place the row once instead
+of placing 12 slices. It comes at two levels, ``feedline_row`` with release
+1.1's slices at 1.0 GHz and ``feedline_row_1250mhz`` with release 2.1's
+slices at 1.25 GHz, and both share one layout. The slices inside are the
+released ones, unchanged. The derivation of the row's floorplan is in the block
+plan, section Feedline row (release 2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View in ``build/feedline_row``
+     - Content
+   * - ``6_final.def``
+     - The routed row, shared by both levels: the comb outline as a
+       rectilinear DIEAREA, the slices, the row's cells, wires and grid, all
+       ports and the supply pins
+   * - ``6_final.v``
+     - The row's netlist, the slices as instances of ``discriminator`` and the
+       row's buffers, without tap and filler cells
+   * - ``feedline_row.gds``
+     - The row merged with release 1.1's slice layout
+   * - ``feedline_row_1250mhz.gds``
+     - The row merged with release 2.1's slice layout
+
+Both GDS files keep one copy of each kit cell, and the slice's other cells as
+released. The SRAM macros stay black boxes, as in the slice's GDS. The
+slice instances take their release's hand-off views (abstract, Liberty and
+netlist). This release writes no abstract or Liberty of the row itself.
+
+Placing the row
+~~~~~~~~~~~~~~~
+
+The row is 2,331.45 x 180.63 um (421,130 um2 of bounding box). Its outline is
+a comb of 50 corners: a south margin of 8.64 um under all slices, a channel
+west of every slice, and the slices' L's. The slices stand at a pitch of
+194.4 um, slice k from x = 21.6 + 194.4 k um, with their south edges at
+y = 8.64 um. Each slice's notch (113.886 x 77.76 um, from y = 102.87 um to the
+north edge) lies outside the row and opens to the north, and slice 11's also to
+the east. Place each demodulator in its slice's notch, against the notch's two
+inner faces, where its stream outputs meet the row's stream ports. The slices
+obstruct M1 to M9, the margin carries the row's grid on M1 to M9, and the
+channels carry the decision wires on M2 to M7, so route no chip wires across
+the comb.
+
+The row's ``VDD`` and ``VSS`` pins are the slices' 192 M9 straps, 1.6 um
+wide, 16 for each slice in pairs every 21.6 um, each carried from the row's
+south edge up its whole length. Feed them from above as you would feed a
+slice. The row keeps its static drop, from those pins, within 0.75%
+on each rail. With the slice's 1.5% that leaves 0.75% (5.25 mV at 0.70 V) for
+your grid down to the row's pins. The row's IR check leaves out the
+demodulators' power, which the specification does not give.
+
+Every port except the stream ports is on M5 on the south edge. The clock
+ports and the scan controls sit together in the middle of the edge. Each clock
+enters the row at its one port and reaches the twelve slices through the
+row's balanced tree, about 532 ps (``clk``) and 504 ps (``ring_clk``) at
+SS. The decision ports of slice k lie under the channel west of slice k, and
+each slice's resets lie under its reset pins. The ring and scan ends are
+under slice 0's inputs and slice 11's outputs, and the ring and the eight scan
+chains run through all 12 slices inside the row. The stream ports lie on the
+slices' pins in the notch faces, with no buffer of the row's, since the
+slice's input buffer serves each of them.
+
+Row ports
+~~~~~~~~~
+
+Slice k's ports are at the same offsets of each packed bus: bits 256k to
+256k + 255 of ``s_axis_tdata``, 4k to 4k + 3 of ``s_axis_tuser``, 72k to
+72k + 71 of ``dec_data``, and bit k of the one-bit signals. Each budget counts
+from the mean arrival of the clock at the slice's port registers, as for the
+slice alone, which is the row's arrival at slice k's clock pin plus the
+slice's own insertion (about 716 ps after the ``clk`` port at SS with 2.1's
+slices). Balance the demodulators' and the decoder's clocks to that instant.
+The row's constraints assume a ``BUFx2_ASAP7_75t_R`` driving every input, 4 fF
+on every output and 10 fF on ``dec_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 8 6 8 25 16 20
+
+   * - Port
+     - Width
+     - Dir
+     - Per
+     - Edge and layer
+     - Clock
+     - Budget
+   * - ``clk``
+     - 1
+     - in
+     - row
+     - South, middle, M5
+     -
+     - Root of the row's tree
+   * - ``ring_clk``
+     - 1
+     - in
+     - row
+     - South, middle, M5
+     -
+     - Root of the row's tree
+   * - ``scan_en``, ``scan_mode``
+     - 1 each
+     - in
+     - row
+     - South, middle, M5
+     -
+     - 0 in ``func``, 1 in ``shift``
+   * - ``rst_n``, ``ring_rst_n``
+     - 12 each
+     - in
+     - slice
+     - South, under slice k's reset pins, M5
+     - async
+     - One ``clk`` period to the slice pin; high in ``shift``
+   * - ``ring_in``
+     - 16
+     - in
+     - row
+     - South, under slice 0's inputs, M5
+     - ``ring_clk``, slice 0
+     - 4.5 ns
+   * - ``ring_out``
+     - 16
+     - out
+     - row
+     - South, under slice 11's outputs, M5
+     - ``ring_clk``, slice 11
+     - 4.5 ns
+   * - ``scan_in``
+     - 8
+     - in
+     - row
+     - South, under slice 0's inputs, M5
+     - Chains 0 to 6 ``clk``, chain 7 ``ring_clk``, slice 0
+     - 4.5 ns in ``shift``, 0 in ``func``
+   * - ``scan_out``
+     - 8
+     - out
+     - row
+     - South, under slice 11's outputs, M5
+     - As ``scan_in``, slice 11
+     - 4.5 ns in ``shift``, 0 in ``func``
+   * - ``s_axis_tdata``
+     - 3,072
+     - in
+     - slice
+     - Notch of slice k on its pins: bits 0 to 127 of the slice on the south
+       face, M5, bits 128 to 255 on the west face, M4
+     - ``clk``, slice k
+     - 350 ps in ``func``, 4.5 ns in ``shift``
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - 12 each
+     - in
+     - slice
+     - Notch of slice k, west face, M4
+     - ``clk``, slice k
+     - 350 ps in ``func``, 4.5 ns in ``shift``
+   * - ``s_axis_tuser``
+     - 48
+     - in
+     - slice
+     - Notch of slice k, west face, M4
+     - ``clk``, slice k
+     - 350 ps in ``func``, 4.5 ns in ``shift``
+   * - ``dec_valid``, ``dec_final``
+     - 12 each
+     - out
+     - slice
+     - South, under the channel west of slice k, M5
+     - ``clk``, slice k
+     - 500 ps in ``func``, 4.5 ns in ``shift``
+   * - ``dec_data``
+     - 864
+     - out
+     - slice
+     - South, under the channel west of slice k, M5
+     - ``clk``, slice k
+     - 500 ps in ``func``, 4.5 ns in ``shift``
+
+A slice's 74 decision ports run from west to east in the order of its pins,
+``dec_valid[k]``, ``dec_final[k]``, then its 72 bits of ``dec_data`` from the
+lowest, 0.192 um apart, the last 0.5 um west of the slice. The 262 stream
+ports of each slice keep the slice's pin order and step, given under Pins.
+
 Loading the SRAMs
 -----------------
 
@@ -465,8 +681,9 @@ read of an SRAM row.
 Not run
 -------
 
-No chip-level flow has read these views, and no chip-level timing of the 12
-slices has been run. Scan is checked by a shift simulation through all eight
-chains of the routed netlist. No capture patterns have been generated or
+Apart from the feedline row, which reads the views of 1.1 and 2.1 (run 36), no
+chip-level flow has read these views. Scan is checked by a shift simulation
+through all eight chains of the routed netlist, and at the row through the
+eight chains of all 12 slices. No capture patterns have been generated or
 simulated. The SRAM timing and power rest on typical-only views and are
 estimates.

@@ -15,6 +15,11 @@ with a tone mask (TONE_MASK), and nothing else changes. Figures in cycles hold
 for all of them. Where a time in ns follows ``clk``, it is given for both clock
 rates.
 
+The feedline row of release 2.2 changes nothing at a slice's ports. Its own
+ports are the slices' ports on packed buses, with one ring and eight scan
+chains through all 12 slices, and are listed in the Integration notes,
+section Release 2.2, the feedline row.
+
 Ports
 -----
 

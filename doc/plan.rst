@@ -745,6 +745,306 @@ the rebuilt base and fails when any group differs, and the ECO's make target
 runs it first. The digest holds for the base built at eight threads, as the
 release's ``make signoff`` builds it.
 
+Feedline row (release 2.2)
+--------------------------
+
+The feedline row holds the 12 slices of one row of feedlines, side by side in
+ring order, as a level above the block. It is made from the block's released
+views alone. Its netlist contains the twelve slices as hardened blocks and no
+logic of its own, and its layout adds only the cells that the ports, the clock
+trees and the hops between neighbours need. The block does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 14 34
+
+   * - Level
+     - Slices
+     - ``clk`` in ``func``
+     - Sign-off configuration
+   * - ``feedline_row``
+     - 12 of release 1.1
+     - 1.0 ns
+     - ``signoff/feedline_row.toml``
+   * - ``feedline_row_1250mhz``
+     - 12 of release 2.1
+     - 0.8 ns
+     - ``signoff/feedline_row_1250mhz.toml``
+
+Both levels share one layout in ``build/feedline_row``, made with release
+2.1's abstract and timing views, because 2.1's 0.8 ns clock binds the row's
+setup. The flow stops unless the released abstracts of 1.1 and 2.1 are the
+same (``make row-abstracts``). Each level then merges the shared layout with its
+release's slice layout into a separate GDS. Slice k is
+``g_slice[k].u_discriminator``, and its ports are bits 256k to 256k + 255 of
+the row's ``s_axis_tdata``, bits 72k to 72k + 71 of ``dec_data``, and so on.
+
+Slice pitch and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's box is 171.45 x 171.99 um, and its notch starts at (57.564,
+94.23) um in slice coordinates. The slices stand in R0 with their south edges
+on one line, slice k at x = 21.6 + 194.4 k um.
+
+The pitch is set by the slices' M9 straps. Each slice has a VSS strap and a
+VDD strap every 21.6 um, so a pitch of a whole number of 21.6 um lays one M9
+pattern of the row on every slice's straps. 21.6 um is also a whole number of
+the 0.036-um and 0.048-um vertical track pitches of M3 to M6, so each slice's
+pins fall on the row's tracks.
+
+The channel west of each slice carries that slice's 74 decision outputs. The
+decision pins sit at a step of 0.48 um on M4 from 2.51 to 37.55 um on the
+slice's west edge. Their wires leave on M4 into the channel and turn south on
+the vertical layers to the margin, where their buffers and ports are. The
+ports stand four M5 tracks (0.192 um) apart, so the 74 of them span 14.02 um
+and end 0.5 um west of the slice, 14.52 um in all. The pitch is therefore the
+smallest multiple of 21.6 um above 171.45 + 14.52 = 185.97 um, which is
+9 x 21.6 = 194.4 um. That gives channels of 22.95 um between slices, and
+slice 0 has a west channel of 21.6 um. The next smaller pitch, 172.8 um, would
+leave 1.35 um.
+
+South margin
+~~~~~~~~~~~~
+
+A margin of 8.64 um runs under all slices. It is 32 rows of 0.27 um and a
+whole number of every horizontal track pitch (0.036, 0.048, 0.064 and
+0.08 um), so the slices' pins stay on the row's tracks in both directions. The
+margin holds the port buffers, the ring and scan hops, the two clock trees,
+the hold repair and all the row's standard-cell rows. It has 28 rows of
+0.27 um, from 0.54 to 8.10 um, which keeps the top rails 0.54 um clear of the
+slices. The channels have no rows and carry wires only.
+
+Each hop runs from ``ring_out[i]`` or ``scan_out[i]`` of slice k to the same
+bit's input of slice k + 1. It is 58.51 um plus the 22.95-um channel, 81.46 um,
+for each of the 11 x 24 = 264 hops (176 on the ring and 88 on the scan chains).
+
+Outline
+~~~~~~~
+
+The outline is the union of the 12 L's, the 12 channels and the margin. It is
+a comb of 50 corners whose 12 notches open to the north, and the last also to
+the east. The demodulators are the chip's and stand in the notches, outside
+the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Outline
+     - Size
+   * - Width, 21.6 + 11 x 194.4 + 171.45
+     - 2,331.45 um
+   * - Height, 8.64 + 171.99
+     - 180.63 um
+   * - Bounding box
+     - 421,130 um2, against a goal of at most 450,000 um2
+   * - Twelve slice boxes
+     - 353,856 um2, so channels and margin add 19.0%
+
+Ports
+~~~~~
+
+Every port except the stream ports is on M5 on the south edge, on an M5
+track. The stream ports lie on the slices' pins in the notch faces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Ports
+     - Place
+     - Step
+   * - ``clk``, ``ring_clk``, ``scan_en``, ``scan_mode``
+     - Middle of the south edge, about 1,165.7 um
+     - 0.48 um
+   * - ``rst_n[k]``, ``ring_rst_n[k]``
+     - Under slice k's reset pins
+     - As the slice's pins
+   * - ``ring_in``, ``scan_in``
+     - Under slice 0's inputs
+     - 0.48 um, as the slice's pins
+   * - ``ring_out``, ``scan_out``
+     - Under slice 11's outputs
+     - 0.48 um, as the slice's pins
+   * - ``dec_valid[k]``, ``dec_final[k]``, 72 bits of ``dec_data``
+     - Under the channel west of slice k, in the order of its pins from south
+       to north, the last 0.5 um west of the slice
+     - 0.192 um (four M5 tracks)
+   * - 262 stream ports of slice k
+     - On slice k's pins, M5 on the notch's south face and M4 on its west
+       face
+     - 0.48 um, as the slice's pins
+
+The row has 3,144 stream ports (262 for each slice) and 888 decision ports.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` and ``ring_clk`` each have a tree from the port to the twelve slices'
+clock pins. The root buffer stands at the middle of the south edge, and the
+end pins lie about 1,060 and 1,080 um to its west and east. The trees run on
+M5 to M7 through the margin. At SS the latency is about 532 ps for ``clk`` and
+504 ps for ``ring_clk``, and the tree builder balances the twelve pins to
+less than 1 ps of skew. Each slice has a tree inside, so the row's trees
+only set the skew across each hop. ``make row-check-clock-skew`` reports it
+between neighbours.
+
+Power
+~~~~~
+
+A slice's abstract obstructs its L on M1 to M9 except for its M9 straps, so a
+grid in the channels and margin alone would meet a slice's straps only at its
+edges. The row therefore makes each slice strap a supply pin of the row, and
+the chip feeds the row from above, as it would feed a slice (design review,
+row H1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Layer
+     - Use
+     - Width and pitch (um)
+   * - M1, M2
+     - Rails of the margin's rows
+     - 0.018
+   * - M5, M6
+     - Straps in the margin only
+     - 0.12 and 0.288, both at 4.32
+   * - M7
+     - Straps in the margin only
+     - 0.544 at 10.8
+   * - M8
+     - One pair along the whole margin
+     - 1.6
+   * - M9
+     - Pairs across the margin from x = 3.74 um, on every slice's straps
+     - 1.6 at 21.6
+   * - M9
+     - Supply pins, each slice strap carried from the south edge up its
+       whole length, 16 for each slice and 192 in all
+     - 1.6
+
+The straps of M5 to M9 stay in the margin, so the channels stay free for the
+decision wires. The margin's cells reach the supply pins through the M8 pair
+and the M9 pairs.
+
+The static drop of the row, from its M9 pins, is limited to 0.75% on each rail
+(5.25 mV at 0.70 V). The slice keeps its drop within 1.5% and leaves 1.5%
+to the levels above it, and the row takes half of that, leaving the rest to the
+chip's grid above the row (row H4). The row's IR check feeds the row at its 192
+pins, and each slice draws the power of its sign-off run. The demodulators'
+power is not in the specification and is left out.
+
+Port budgets
+~~~~~~~~~~~~
+
+The row's port budgets are the specification's: stream inputs 350 ps,
+decisions 500 ps, ring ports 4.5 ns and every port 4.5 ns in ``shift``. They
+count from the same instant as the slice's budgets, the mean arrival of
+the clock at the slice's port registers. At the row those registers are
+inside the slices' Liberty cells, so the row's constraints set that instant
+themselves (row H2).
+
+For each slice and clock the constraints create a virtual reference clock
+(``clk_slice<k>`` and ``ring_clk_slice<k>``) with the slice's clock period and
+uncertainty. Its latency is the row's arrival at slice k's clock pin plus the
+slice's insertion, the mean arrival at its registers from its clock pin.
+The arrival is read before the derates are set, so the reference starts at the
+nominal instant that the demodulator and the decoder see, and only the slice's
+side of each path carries the 5% OCV. Before the trees exist the latency is the
+insertion alone. Each slice's streams and decisions are constrained against
+the slice's reference clock, ``ring_in`` and ``scan_in`` against slice 0's, and
+``ring_out`` and ``scan_out`` against slice 11's. The resets are bounded to
+one core period from their ports, with no removal check, because each slice
+releases them through its reset synchronizers.
+
+The insertion of each release and corner comes from ``make row-insertion``,
+which times each signed-off slice on its sign-off parasitics and takes the
+sign-off command's mean arrival at its registers. It is committed in
+``constraints/feedline_row_insertion.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Release
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - 1.1
+     - ``clk``
+     - 187.1
+     - 139.7
+     - 113.3
+   * - 1.1
+     - ``ring_clk``
+     - 67.1
+     - 51.3
+     - 43.1
+   * - 2.1
+     - ``clk``
+     - 183.9
+     - 137.8
+     - 112.3
+   * - 2.1
+     - ``ring_clk``
+     - 69.0
+     - 52.8
+     - 44.5
+
+At SS with 2.1's slices a stream input therefore counts from about
+532 + 184 = 716 ps after the ``clk`` edge at the port. Counted from the source
+clock instead, as the command's helper would (it finds no registers at the
+row), the stream's setup would look kinder by those 716 ps, its hold would
+fail, and the decisions at 0.8 ns would miss by about 118 ps.
+
+A reference pin (``-reference_pin`` on the slice's clock pin) was not used.
+With it the timer derates the reference path early and the capture path late,
+with no credit for the tree that they share. At FF that takes 41 ps out of the
+stream's hold over the row's tree of about 330 ps, while the stream inputs
+have 27 ps of hold inside the slice.
+
+The row's flow times both corners in one session with the slow corner's
+insertion, so it leaves the port paths out of hold repair. Sign-off checks
+their hold at each corner alone. ``make row-check-port-table`` shows, for
+each port group, slice, mode and corner, that the row's slack is the slice's
+own port slack less the row's wire and buffer.
+
+Port buffers
+~~~~~~~~~~~~
+
+Every port that has room gets a ``BUFx2_ASAP7_75t_R`` in the margin: the 24
+resets, the 32 ring ends, the 16 scan ends, ``scan_en``, ``scan_mode`` and the
+888 decisions, 962 buffers in all. The clocks are buffered by their trees. The
+3,144 stream ports lie on their slices' pins in the notch faces, where no cell
+fits, and have no buffer. The slice's input buffer, signed off with the
+slice, serves each of them (row H5).
+
+Scan hops
+~~~~~~~~~
+
+Every release's Liberty now carries arcs on ``scan_in``, ``scan_out`` and
+``scan_en`` (Integration notes, section Hand-off views), so the 88 scan hops
+are timed like the ring hops (row H3). The flow's functional session frees
+``scan_en`` and ``scan_in`` from their case analysis, so that the hops are
+timed and their hold is repaired at SS and FF, with a margin of 10 ps after the
+clock trees and 5 ps after global routing. Sign-off times them in ``shift``.
+
+Access abstract
+~~~~~~~~~~~~~~~
+
+The released abstract cuts each pin out of its obstructions by 0.024 to
+0.04 um, less than the kit's spacing to a wide shape, which is 0.072 um on M4
+and M5 and up to 1.0 um on M9. Every row wire or strap that reached a slice pin
+was then a spacing fault against the obstruction beside the pin.
+``row/access_lef.py`` writes a copy for the row's router and sign-off in which
+the obstructions stand back from each pin by the widest spacing of the pin's
+layer. The pins, size and outline are unchanged. The check that 1.1's and
+2.1's abstracts are the same reads the released files, and the GDS merge
+takes each release's released layout.
+
 Clocks
 ------
 
