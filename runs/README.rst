@@ -362,6 +362,26 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      - 4,725
      - ``33_release_2_1.rst``
+   * - 35
+     - ``cfd163c``
+     - feedline row, layout tries and sign-off by parts, 2.1 level
+     - +23.0
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 175
+     - ``35_feedline_row_layout.rst``
+   * - 36
+     - ``21621f1``
+     - clean rebuild of the block levels (PASS) and both row levels (FAIL on gatesim)
+     - +23.0
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 176
+     - ``36_release_2_2.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
@@ -374,7 +394,8 @@ release 2.1 only through ``mask/rtl.patch``, applied after both.
 command's ``--record`` wrote them, under the names ``discriminator`` (1.0, the
 same figures as run 13), ``discriminator_1_1`` (1.1, run 21),
 ``discriminator_1250mhz`` (2.0, run 28), ``discriminator_1250mhz_spares`` (the
-spare base) and ``discriminator_2_1`` (2.1), both from run 33. Each
+spare base) and ``discriminator_2_1`` (2.1), both from run 33, and
+``feedline_row`` and ``feedline_row_1250mhz`` (the row, run 36). Each
 configuration's record check reads its own rows. ``discriminator_placed.png``
 and ``discriminator_routed.png`` show the 1.0 layout as placed and after the
 timing ECO (run 13). ``discriminator_1_1_placed.png`` marks the cells of the
@@ -385,4 +406,6 @@ and after its ECO (run 25). ``discriminator_1250mhz_spares_placed.png`` marks
 the spare cells of the placed base, and ``discriminator_2_1_routed.png`` the
 ECO's spare gates and routed nets on 2.1's layout (runs 30 and 31). The
 ECO's change list, ``discriminator_2_1_eco_changes.txt``, is written by the
-ECO script.
+ECO script. ``feedline_row_routed.png`` shows the routed row whole, and
+``feedline_row_channel.png`` slice 2's channel with its decision wires, port
+buffers and the hops in the margin beside it (run 36).
