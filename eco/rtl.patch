@@ -1,6 +1,6 @@
 diff -ruN a/rtl/accumulator_file.sv b/rtl/accumulator_file.sv
---- a/rtl/accumulator_file.sv	2026-12-22 22:45:31.174741739 +0000
-+++ b/rtl/accumulator_file.sv	2026-12-22 22:45:37.454390839 +0000
+--- a/rtl/accumulator_file.sv
++++ b/rtl/accumulator_file.sv
 @@ -11,9 +11,12 @@
    input  logic                                   write_enable_0,
    input  logic [ENTRY_WIDTH-1:0]                 write_address_0,
@@ -48,8 +48,8 @@ diff -ruN a/rtl/accumulator_file.sv b/rtl/accumulator_file.sv
  
    // Read multiplexers, the only logic between an address register and the consumer's register
 diff -ruN a/rtl/decide.sv b/rtl/decide.sv
---- a/rtl/decide.sv	2026-12-22 22:45:31.174941714 +0000
-+++ b/rtl/decide.sv	2026-12-22 22:45:54.314952824 +0000
+--- a/rtl/decide.sv
++++ b/rtl/decide.sv
 @@ -10,6 +10,7 @@
    input  logic               pair_tone_last,
    input  logic               pair_stride_last,
@@ -96,8 +96,8 @@ diff -ruN a/rtl/decide.sv b/rtl/decide.sv
  
    // Word complete
 diff -ruN a/rtl/discriminator.sv b/rtl/discriminator.sv
---- a/rtl/discriminator.sv	2026-12-22 22:45:31.174990184 +0000
-+++ b/rtl/discriminator.sv	2026-12-22 22:45:54.313516907 +0000
+--- a/rtl/discriminator.sv
++++ b/rtl/discriminator.sv
 @@ -167,6 +167,8 @@
    logic                                   write_back_enable;
    logic [ENTRY_WIDTH-1:0]                 write_back_address;
@@ -199,8 +199,8 @@ diff -ruN a/rtl/discriminator.sv b/rtl/discriminator.sv
      .score_odd(score_odd),
      .dec_valid(dec_valid),
 diff -ruN a/rtl/score_sequencer.sv b/rtl/score_sequencer.sv
---- a/rtl/score_sequencer.sv	2026-12-22 22:45:31.175467428 +0000
-+++ b/rtl/score_sequencer.sv	2026-12-22 22:45:42.859138521 +0000
+--- a/rtl/score_sequencer.sv
++++ b/rtl/score_sequencer.sv
 @@ -11,12 +11,14 @@
    input  logic                                       stride_final,
    input  logic                                       write_enable,
@@ -260,22 +260,22 @@ diff -ruN a/rtl/score_sequencer.sv b/rtl/score_sequencer.sv
    // Lowest tone that an older stride still has to read
    logic                  older_read;
    logic                  older_fetch;
-@@ -198,6 +229,12 @@
+@@ -208,6 +239,12 @@
      |-> write_address < operand_entry(older_tone, 0)
    );
  
 +  // Take a pair's flags after its stride's W0 and before the next stride's W0 to each operand
 +  flags_of_own_stride: assert property (
-+    @(posedge clk) disable iff (reset_n !== 1'b1)
++    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
 +    score_valid |-> (entry_sequence & operand_flags) == ({ENTRIES{score_sequence}} & operand_flags)
 +  );
 +
    // The write-back never starts a stride before the previous one is taken
    stride_not_overtaken: assert property (
-     @(posedge clk) disable iff (reset_n !== 1'b1)
+     @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
 diff -ruN a/rtl/write_back.sv b/rtl/write_back.sv
---- a/rtl/write_back.sv	2026-12-22 22:45:31.175782538 +0000
-+++ b/rtl/write_back.sv	2026-12-22 22:45:37.453125350 +0000
+--- a/rtl/write_back.sv
++++ b/rtl/write_back.sv
 @@ -14,6 +14,8 @@
    output logic                                         write_enable,
    output logic [ENTRY_WIDTH-1:0]                       write_address,

@@ -198,19 +198,29 @@ module control_status
     end
   end
 
+  // Check nothing until this domain's reset has been seen asserted, since a random start can leave the
+  // synchronized reset known and high before the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n == 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Counting rules
   finals_counted: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     !(sent_final && finals_in_flight == '0 && !final_accepted) && !(final_accepted && finals_in_flight == '1)
   );
 
   row_select_known: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     request_valid && write_row |-> request_select <= SELECT_LANE_B_NARROW
   );
 
   one_memory_done: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     !(matrix_write_done && weight_write_done)
   );
 

@@ -331,6 +331,7 @@ module discriminator
 
   ring_bridge u_ring_bridge (
     .ring_clk(ring_clk),
+    .ring_reset_n(ring_reset_n),
     .request(ring_request),
     .request_word(ring_request_word),
     .acknowledge(ring_acknowledge),
@@ -377,20 +378,30 @@ module discriminator
     .dec_final(dec_final)
   );
 
-  // Core rules. An unknown reset counts as asserted, so runs that start from unknown
-  // registers check nothing until the reset has acted.
+  // Check nothing until this domain's reset has been seen asserted, since a random start can leave the
+  // synchronized reset known and high before the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset_n == 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Core rules. An unknown reset counts as asserted and the rules wait until the reset has been seen, so
+  // runs that start from unknown or random registers check nothing until the reset has acted.
   lanes_in_step: assert property (
-    @(posedge clk) disable iff (core_reset_n !== 1'b1)
+    @(posedge clk) disable iff (core_reset_n !== 1'b1 || !reset_seen)
     lane_a_valid == lane_b_valid && (!lane_a_valid || lane_a_tag == lane_b_tag)
   );
 
   ring_write_outside_merge: assert property (
-    @(posedge clk) disable iff (core_reset_n !== 1'b1)
+    @(posedge clk) disable iff (core_reset_n !== 1'b1 || !reset_seen)
     ring_write_enable |-> write_back_idle
   );
 
   score_lane_latency: assert property (
-    @(posedge clk) disable iff (core_reset_n !== 1'b1)
+    @(posedge clk) disable iff (core_reset_n !== 1'b1 || !reset_seen)
     lane_a_valid |-> $past(score_valid, SCORE_LANE_LATENCY)
   );
 

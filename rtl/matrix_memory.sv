@@ -198,14 +198,24 @@ module matrix_memory
     end
   end
 
+  // Check nothing until this domain's reset has been seen asserted, since a random start can leave the
+  // synchronized reset known and high before the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n == 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Sequencer rules
   final_mark_while_reading: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     final_mark |-> issue_valid && !issue_last && !stride_take
   );
 
   one_loader_write: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     $onehot0(write_request)
   );
 

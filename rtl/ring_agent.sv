@@ -312,14 +312,24 @@ module ring_agent (
       fetch_clear <= fetch_clear & ~sticky_set;
   end
 
+  // Check nothing until this domain's reset has been seen asserted, since a random start can leave the
+  // synchronized reset known and high before the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset_n == 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Handshake rules
   request_rises_with_acknowledge_low: assert property (
-    @(posedge ring_clk) disable iff (!ring_reset_n)
+    @(posedge ring_clk) disable iff (!ring_reset_n || !reset_seen)
     !request && acknowledge |=> !request
   );
 
   request_word_stable: assert property (
-    @(posedge ring_clk) disable iff (!ring_reset_n)
+    @(posedge ring_clk) disable iff (!ring_reset_n || !reset_seen)
     request |=> !request || $stable(request_word)
   );
 

@@ -2,6 +2,7 @@
 
 module ring_bridge (
   input  logic         ring_clk,
+  input  logic         ring_reset_n,
   input  logic         request,
   input  logic [148:0] request_word,
   output logic         acknowledge,
@@ -122,19 +123,38 @@ module ring_bridge (
     .q   (acknowledge)
   );
 
+  // Check nothing until each side's reset has been seen asserted, since a random start can leave a
+  // synchronized reset known and high before the reset has acted: the ring reset as the core side sees it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (bridge_reset_n == 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // and as the ring side sees it
+  logic ring_reset_seen = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset_n == 1'b0) begin
+      ring_reset_seen <= 1'b1;
+    end
+  end
+
   // Handshake rules
   request_word_stable: assert property (
-    @(posedge ring_clk)
+    @(posedge ring_clk) disable iff (ring_reset_n !== 1'b1 || !ring_reset_seen)
     request |=> !request || $stable(request_word)
   );
 
   return_word_stable: assert property (
-    @(posedge clk) disable iff (!bridge_reset_n)
+    @(posedge clk) disable iff (!bridge_reset_n || !reset_seen)
     acknowledge_level |=> !acknowledge_level || $stable(return_word)
   );
 
   acknowledge_rises_with_request_high: assert property (
-    @(posedge clk) disable iff (!bridge_reset_n)
+    @(posedge clk) disable iff (!bridge_reset_n || !reset_seen)
     !acknowledge_level && !request_seen |=> !acknowledge_level
   );
 

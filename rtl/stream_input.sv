@@ -219,14 +219,24 @@ module stream_input
   // Operand sample for the MAC lanes
   assign sample = buffer_data[operand_entry][SAMPLE_WIDTH*operand_column +: SAMPLE_WIDTH];
 
+  // Check nothing until this domain's reset has been seen asserted, since a random start can leave the
+  // synchronized reset known and high before the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n == 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Handshake rules
   take_only_ready: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     stride_take |-> stride_ready
   );
 
   release_only_taken: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     stride_release |-> allocated[release_entry] && !pending[release_entry]
   );
 

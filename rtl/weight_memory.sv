@@ -108,8 +108,18 @@ module weight_memory
     assign records[l] = record_select ? row[WEIGHT_ROW_WIDTH-1 -: RECORD_WIDTH] : row[RECORD_WIDTH-1:0];
   end
 
+  // Check nothing until this domain's reset has been seen asserted, since a random start can leave the
+  // synchronized reset known and high before the reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n == 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   one_loader_write: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     $onehot0(write_request)
   );
 
