@@ -360,6 +360,7 @@ set stream_misplaced {}
 set off_south {}
 set misplaced {}
 set supply_layers_seen {}
+set supply_boxes {}
 set middle [expr {($die_west + $die_east) / 2.0}]
 foreach bterm [$block getBTerms] {
   set name [plain [$bterm getName]]
@@ -371,6 +372,7 @@ foreach bterm [$block getBTerms] {
   }
   if {[$bterm getSigType] in {POWER GROUND}} {
     lappend supply_layers_seen {*}[lmap box $boxes {lindex $box 0}]
+    lappend supply_boxes {*}$boxes
     continue
   }
   if {[llength $boxes] == 0} {
@@ -445,6 +447,38 @@ judge row_floorplan_pin_places [expr {[llength $misplaced] == 0}] "ports under t
 set supply_layers_seen [lsort -unique $supply_layers_seen]
 judge row_floorplan_supply_pins [expr {$supply_layers_seen eq "M9"}] "supply pins on M9" \
   "supply pins on [expr {[llength $supply_layers_seen] ? $supply_layers_seen : "nothing"}]"
+
+# Count one supply pin over each upright M9 supply strap of every slice, and no more
+set slice_straps {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "M9" && [$shape dy] > [$shape dx]} {
+        dict for {k inst} $slices {
+          set box [placed_box $inst $shape]
+          lappend slice_straps [list [lindex $box 0] [lindex $box 2]]
+        }
+      }
+    }
+  }
+}
+set unmatched [llength $slice_straps]
+foreach box $supply_boxes {
+  lassign $box layer x0 y0 x1 y1
+  foreach strap $slice_straps {
+    lassign $strap sx0 sx1
+    if {$layer eq "M9" && $x0 == $sx0 && $x1 == $sx1} {
+      incr unmatched -1
+      break
+    }
+  }
+}
+judge row_floorplan_supply_count [expr {[llength $supply_boxes] == [llength $slice_straps] && $unmatched == 0}] \
+  "one supply pin over each slice strap" \
+  "[llength $supply_boxes] supply pin shapes for [llength $slice_straps] slice straps, [expr {max($unmatched, 0)}] straps without a pin"
 
 # Routing layers
 judge row_floorplan_layers [expr {[llength $high_wires] == 0}] "signals on $top_signal_layer and below" \

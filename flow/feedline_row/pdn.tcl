@@ -66,6 +66,23 @@ foreach obstruction $margin_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
+# The grid leaves pin shapes of the supplies where the margin's rails and straps reach the die edge. The
+# row's supply pins are the M9 straps over the slices' straps alone, made below, so remove those.
+set removed {}
+foreach net_name [list $power_net $ground_net] {
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend removed [[$box getTechLayer] getName]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+}
+puts "pdn: [llength $removed] pin shapes of the grid removed, on [lsort -unique $removed]"
+
 # Carry each M9 strap from the south edge up the whole length of the slice strap it lies on, and make
 # the whole strap a supply pin of the row, for the chip to feed from above
 set m9 [$tech findLayer M9]
@@ -104,3 +121,19 @@ foreach net_name [list $power_net $ground_net] {
   }
 }
 puts "pdn: $pins supply pins on M9, each over a slice strap"
+
+# Nothing else may be a supply pin
+set shapes 0
+foreach net_name [list $power_net $ground_net] {
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $m9} {
+        error "pdn: $net_name has a pin shape on [[$box getTechLayer] getName]"
+      }
+      incr shapes
+    }
+  }
+}
+if {$shapes != $pins} {
+  error "pdn: $shapes supply pin shapes for $pins slice straps"
+}
