@@ -260,19 +260,19 @@ diff -ruN a/rtl/score_sequencer.sv b/rtl/score_sequencer.sv
    // Lowest tone that an older stride still has to read
    logic                  older_read;
    logic                  older_fetch;
-@@ -208,6 +239,12 @@
+@@ -207,6 +238,12 @@
      |-> write_address < operand_entry(older_tone, 0)
    );
  
 +  // Take a pair's flags after its stride's W0 and before the next stride's W0 to each operand
 +  flags_of_own_stride: assert property (
-+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
++    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen[5])
 +    score_valid |-> (entry_sequence & operand_flags) == ({ENTRIES{score_sequence}} & operand_flags)
 +  );
 +
    // The write-back never starts a stride before the previous one is taken
    stride_not_overtaken: assert property (
-     @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+     @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen[5])
 diff -ruN a/rtl/write_back.sv b/rtl/write_back.sv
 --- a/rtl/write_back.sv
 +++ b/rtl/write_back.sv

@@ -198,29 +198,28 @@ module control_status
     end
   end
 
-  // Check nothing until this domain's reset has been seen asserted, since a random start can leave the
-  // synchronized reset known and high before the reset has acted
-  logic reset_seen = 1'b0;
+  // Check nothing until five edges after this domain's reset has been seen asserted. A random start
+  // can leave the synchronized reset low for one edge before the reset has acted, and the rules look
+  // back up to four cycles.
+  logic [5:0] reset_seen = '0;
 
   always_ff @(posedge clk) begin
-    if (reset_n == 1'b0) begin
-      reset_seen <= 1'b1;
-    end
+    reset_seen <= {reset_seen[4:0], reset_seen[0] || reset_n == 1'b0};
   end
 
   // Counting rules
   finals_counted: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen[5])
     !(sent_final && finals_in_flight == '0 && !final_accepted) && !(final_accepted && finals_in_flight == '1)
   );
 
   row_select_known: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen[5])
     request_valid && write_row |-> request_select <= SELECT_LANE_B_NARROW
   );
 
   one_memory_done: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen[5])
     !(matrix_write_done && weight_write_done)
   );
 

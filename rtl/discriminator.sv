@@ -378,30 +378,29 @@ module discriminator
     .dec_final(dec_final)
   );
 
-  // Check nothing until this domain's reset has been seen asserted, since a random start can leave the
-  // synchronized reset known and high before the reset has acted
-  logic reset_seen = 1'b0;
+  // Check nothing until five edges after this domain's reset has been seen asserted. A random start
+  // can leave the synchronized reset low for one edge before the reset has acted, and the rules look
+  // back up to four cycles.
+  logic [5:0] reset_seen = '0;
 
   always_ff @(posedge clk) begin
-    if (core_reset_n == 1'b0) begin
-      reset_seen <= 1'b1;
-    end
+    reset_seen <= {reset_seen[4:0], reset_seen[0] || core_reset_n == 1'b0};
   end
 
   // Core rules. An unknown reset counts as asserted and the rules wait until the reset has been seen, so
   // runs that start from unknown or random registers check nothing until the reset has acted.
   lanes_in_step: assert property (
-    @(posedge clk) disable iff (core_reset_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (core_reset_n !== 1'b1 || !reset_seen[5])
     lane_a_valid == lane_b_valid && (!lane_a_valid || lane_a_tag == lane_b_tag)
   );
 
   ring_write_outside_merge: assert property (
-    @(posedge clk) disable iff (core_reset_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (core_reset_n !== 1'b1 || !reset_seen[5])
     ring_write_enable |-> write_back_idle
   );
 
   score_lane_latency: assert property (
-    @(posedge clk) disable iff (core_reset_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (core_reset_n !== 1'b1 || !reset_seen[5])
     lane_a_valid |-> $past(score_valid, SCORE_LANE_LATENCY)
   );
 

@@ -198,24 +198,23 @@ module matrix_memory
     end
   end
 
-  // Check nothing until this domain's reset has been seen asserted, since a random start can leave the
-  // synchronized reset known and high before the reset has acted
-  logic reset_seen = 1'b0;
+  // Check nothing until five edges after this domain's reset has been seen asserted. A random start
+  // can leave the synchronized reset low for one edge before the reset has acted, and the rules look
+  // back up to four cycles.
+  logic [5:0] reset_seen = '0;
 
   always_ff @(posedge clk) begin
-    if (reset_n == 1'b0) begin
-      reset_seen <= 1'b1;
-    end
+    reset_seen <= {reset_seen[4:0], reset_seen[0] || reset_n == 1'b0};
   end
 
   // Sequencer rules
   final_mark_while_reading: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen[5])
     final_mark |-> issue_valid && !issue_last && !stride_take
   );
 
   one_loader_write: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen[5])
     $onehot0(write_request)
   );
 

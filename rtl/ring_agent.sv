@@ -312,24 +312,23 @@ module ring_agent (
       fetch_clear <= fetch_clear & ~sticky_set;
   end
 
-  // Check nothing until this domain's reset has been seen asserted, since a random start can leave the
-  // synchronized reset known and high before the reset has acted
-  logic reset_seen = 1'b0;
+  // Check nothing until five edges after this domain's reset has been seen asserted. A random start
+  // can leave the synchronized reset low for one edge before the reset has acted, and the rules look
+  // back up to four cycles.
+  logic [5:0] reset_seen = '0;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset_n == 1'b0) begin
-      reset_seen <= 1'b1;
-    end
+    reset_seen <= {reset_seen[4:0], reset_seen[0] || ring_reset_n == 1'b0};
   end
 
   // Handshake rules
   request_rises_with_acknowledge_low: assert property (
-    @(posedge ring_clk) disable iff (!ring_reset_n || !reset_seen)
+    @(posedge ring_clk) disable iff (!ring_reset_n || !reset_seen[5])
     !request && acknowledge |=> !request
   );
 
   request_word_stable: assert property (
-    @(posedge ring_clk) disable iff (!ring_reset_n || !reset_seen)
+    @(posedge ring_clk) disable iff (!ring_reset_n || !reset_seen[5])
     request |=> !request || $stable(request_word)
   );
 

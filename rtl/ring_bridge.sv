@@ -123,38 +123,37 @@ module ring_bridge (
     .q   (acknowledge)
   );
 
-  // Check nothing until each side's reset has been seen asserted, since a random start can leave a
-  // synchronized reset known and high before the reset has acted: the ring reset as the core side sees it
-  logic reset_seen = 1'b0;
+  // Check nothing until five edges after each side's reset has been seen asserted. A random start can
+  // leave a synchronized reset low for one edge before the reset has acted, and the rules look back
+  // up to four cycles.
+  //
+  // The ring reset as the core side sees it
+  logic [5:0] reset_seen = '0;
 
   always_ff @(posedge clk) begin
-    if (bridge_reset_n == 1'b0) begin
-      reset_seen <= 1'b1;
-    end
+    reset_seen <= {reset_seen[4:0], reset_seen[0] || bridge_reset_n == 1'b0};
   end
 
-  // and as the ring side sees it
-  logic ring_reset_seen = 1'b0;
+  // The ring reset on the ring side
+  logic [5:0] ring_reset_seen = '0;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset_n == 1'b0) begin
-      ring_reset_seen <= 1'b1;
-    end
+    ring_reset_seen <= {ring_reset_seen[4:0], ring_reset_seen[0] || ring_reset_n == 1'b0};
   end
 
   // Handshake rules
   request_word_stable: assert property (
-    @(posedge ring_clk) disable iff (ring_reset_n !== 1'b1 || !ring_reset_seen)
+    @(posedge ring_clk) disable iff (ring_reset_n !== 1'b1 || !ring_reset_seen[5])
     request |=> !request || $stable(request_word)
   );
 
   return_word_stable: assert property (
-    @(posedge clk) disable iff (!bridge_reset_n || !reset_seen)
+    @(posedge clk) disable iff (!bridge_reset_n || !reset_seen[5])
     acknowledge_level |=> !acknowledge_level || $stable(return_word)
   );
 
   acknowledge_rises_with_request_high: assert property (
-    @(posedge clk) disable iff (!bridge_reset_n || !reset_seen)
+    @(posedge clk) disable iff (!bridge_reset_n || !reset_seen[5])
     !acknowledge_level && !request_seen |=> !acknowledge_level
   );
 

@@ -183,19 +183,18 @@ module score_sequencer
   assign older_issue = active && issue_sequence != stride_sequence;
   assign older_tone = older_read ? read_tag.tone : older_fetch ? fetch_tag.tone : tone;
 
-  // Check nothing until this domain's reset has been seen asserted, since a random start can leave the
-  // synchronized reset known and high before the reset has acted
-  logic reset_seen = 1'b0;
+  // Check nothing until five edges after this domain's reset has been seen asserted. A random start
+  // can leave the synchronized reset low for one edge before the reset has acted, and the rules look
+  // back up to four cycles.
+  logic [5:0] reset_seen = '0;
 
   always_ff @(posedge clk) begin
-    if (reset_n == 1'b0) begin
-      reset_seen <= 1'b1;
-    end
+    reset_seen <= {reset_seen[4:0], reset_seen[0] || reset_n == 1'b0};
   end
 
   // Read a tone's operands only after the write-back has written them
   read_after_write_back: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen[5])
     read_valid && read_sequence == stride_sequence
     |-> written_entries > {1'b0, operand_entry(read_tag.tone, SCORE_OPERANDS - 1)}
         || (write_enable && write_address == operand_entry(read_tag.tone, SCORE_OPERANDS - 1))
@@ -203,14 +202,14 @@ module score_sequencer
 
   // Write an entry for the next stride only after this stride's last read of it
   write_back_after_reads: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen[5])
     write_enable && (older_read || older_fetch || older_issue)
     |-> write_address < operand_entry(older_tone, 0)
   );
 
   // The write-back never starts a stride before the previous one is taken
   stride_not_overtaken: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen[5])
     $changed(stride_sequence) |-> $past(stride_sequence == issue_sequence || start)
   );
 

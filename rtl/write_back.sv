@@ -140,19 +140,18 @@ module write_back
   // The ring may write the file only when no row is between its R6 read and its W0 write
   assign idle = !issue && !fetch_valid && !merge_valid;
 
-  // Check nothing until this domain's reset has been seen asserted, since a random start can leave the
-  // synchronized reset known and high before the reset has acted
-  logic reset_seen = 1'b0;
+  // Check nothing until five edges after this domain's reset has been seen asserted. A random start
+  // can leave the synchronized reset low for one edge before the reset has acted, and the rules look
+  // back up to four cycles.
+  logic [5:0] reset_seen = '0;
 
   always_ff @(posedge clk) begin
-    if (reset_n == 1'b0) begin
-      reset_seen <= 1'b1;
-    end
+    reset_seen <= {reset_seen[4:0], reset_seen[0] || reset_n == 1'b0};
   end
 
   // Strides arrive one stride period apart
   rows_after_write_back: assert property (
-    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen[5])
     rows_ready |-> !issue_active && !fetch_valid && !merge_valid
   );
 
