@@ -61,6 +61,7 @@ include mask/spares.mk
 include mask/mask.mk
 include row/row.mk
 -include checks/row_checks.mk
+include checks/assertion_cases.mk
 
 # The placement stage writes its DEF and netlist beside its database
 $(PLACED_DEF) $(PLACED_NETLIST): $(BLOCK)/3_place.odb ;
@@ -126,7 +127,8 @@ ci-check: layout-check layout-check-case
 CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
   twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case \
   grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
-  mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check row-ci-function
+  mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check row-ci-function \
+  assertion-cases row-random-start-case
 
 ci:
 	@passed=0; failed=0; \
