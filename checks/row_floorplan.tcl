@@ -456,7 +456,7 @@ foreach mterm [$master getMTerms] {
   }
   foreach mpin [$mterm getMPins] {
     foreach shape [$mpin getGeometry] {
-      if {[[$shape getTechLayer] getName] eq "M9" && [$shape dy] > [$shape dx]} {
+      if {[[$shape getTechLayer] getName] eq "M9" && [$shape getDY] > [$shape getDX]} {
         dict for {k inst} $slices {
           set box [placed_box $inst $shape]
           lappend slice_straps [list [lindex $box 0] [lindex $box 2]]
