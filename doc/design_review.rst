@@ -14,7 +14,9 @@ layout of its own inside 1.0's outline. Rows M1 to M5 come from the review of
 release 2.1, the tone mask delivered as a metal-only ECO on a spare-cell base
 of the grade. Rows H1 to H5 come from the review of release 2.2, the feedline
 row, a level above the block that holds its 12 slices; that review numbers them
-S1 to S5, which rows S1 to S3 of the second reading already use here. A later change to the
+S1 to S5, which rows S1 to S3 of the second reading already use here. Row H6
+is not a review finding. The row's gate-level sign-off found it (run 35), and
+it is listed here with its fix in release 2.2.1. A later change to the
 architecture is reviewed in the same way and adds its rows here.
 
 The review of the second outline worked pin rows against face lengths, track
@@ -471,3 +473,22 @@ stated outcome, and low when it breaks a rule in a corner case.
      - ``make row-check-stream-ports``, each stream port on exactly one slice
        input pin and nothing else, and its case, which fails on a port left
        open (run 36)
+   * - H6. The slices' assertions fire at random starts before the reset
+       has acted
+     - The row's gate-level check starts the slices' RTL from random
+       register values. A reset synchronizer's output can start known and
+       high, and an assertion that is disabled only while its reset is low
+       or unknown then checks random state for the cycles before the
+       synchronized reset falls. ``score_lane_latency`` and
+       ``flags_of_own_stride`` stopped every random start of the row, and
+       ``one_memory_done`` and two more did so at 2.1.
+     - medium
+     - Every concurrent assertion of the slice, in both clock domains, waits
+       until its domain's reset has been seen asserted: each module keeps a
+       ``reset_seen`` register for each domain that it checks, set by the
+       first low reset. Only assertions read these registers, so synthesis
+       drops them, and the netlists of all five block levels are unchanged.
+     - ``make assertion-cases``, in which each assertion fires on an error
+       planted after the reset, ``make row-random-start-case``, in which a
+       random start of the row bench passes with the guard and fails without
+       it, and ``gatesim`` at both row levels (runs 37 and 38)

@@ -929,6 +929,11 @@ The straps of M5 to M9 stay in the margin, so the channels stay free for the
 decision wires. The margin's cells reach the supply pins through the M8 pair
 and the M9 pairs.
 
+The 192 M9 pins are the row's only supply pins. The grid generator also makes
+pin shapes where the margin's rails and straps meet the die edge, on M1, M2,
+M6, M8 and M9 (280 in all), and the grid stage removes them, since a pin on
+the die edge would invite the chip to feed the row from the side.
+
 The static drop of the row, from its M9 pins, is limited to 0.75% on each rail
 (5.25 mV at 0.70 V). The slice keeps its drop within 1.5% and leaves 1.5%
 to the levels above it, and the row takes half of that, leaving the rest to the
