@@ -382,20 +382,41 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      - 176
      - ``36_release_2_2.rst``
+   * - 37
+     - ``b9fc4ac``, ``faa5c70``
+     - rebuild of 2.2, the assertions' guard with no netlist changed, the row's supply pins, both row levels signed off on it (FAIL on levels alone, the slices' reports being older than the guard; open on the 'tool:' rows)
+     - +23.0
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 176
+     - ``37_assertion_guard.rst``
+   * - 38
+     - ``3eb7519``, ``faa5c70``
+     - release 2.2.1: clean ``make signoff`` of the five block levels (PASS) and both row levels, release runs, CI
+     - +23.0
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 176
+     - ``38_release_2_2_1.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
 changes need a reason from a report, a review or a failing test. Release 1.1 changes
 the RTL only through the patch in ``eco/``, applied to a copy, release 2.0
 only through ``grade/rtl.patch``, applied after it to a copy of its own, and
-release 2.1 only through ``mask/rtl.patch``, applied after both.
+release 2.1 only through ``mask/rtl.patch``, applied after both. Release 2.2.1 changes the RTL and the three patches only in the
+assertions' guard, which synthesis drops, so no netlist changes (run 37).
 
 ``signoff.csv`` holds the main figures of the releases, as the sign-off
 command's ``--record`` wrote them, under the names ``discriminator`` (1.0, the
 same figures as run 13), ``discriminator_1_1`` (1.1, run 21),
 ``discriminator_1250mhz`` (2.0, run 28), ``discriminator_1250mhz_spares`` (the
 spare base) and ``discriminator_2_1`` (2.1), both from run 33, and
-``feedline_row`` and ``feedline_row_1250mhz`` (the row, run 36). Each
+``feedline_row`` and ``feedline_row_1250mhz`` (the row, run 38). Each
 configuration's record check reads its own rows. ``discriminator_placed.png``
 and ``discriminator_routed.png`` show the 1.0 layout as placed and after the
 timing ECO (run 13). ``discriminator_1_1_placed.png`` marks the cells of the
@@ -408,4 +429,4 @@ ECO's spare gates and routed nets on 2.1's layout (runs 30 and 31). The
 ECO's change list, ``discriminator_2_1_eco_changes.txt``, is written by the
 ECO script. ``feedline_row_routed.png`` shows the routed row whole, and
 ``feedline_row_channel.png`` slice 2's channel with its decision wires, port
-buffers and the hops in the margin beside it (run 36).
+buffers and the hops in the margin beside it (run 38).
