@@ -59,6 +59,7 @@ include eco/eco.mk
 include grade/grade.mk
 include mask/spares.mk
 include mask/mask.mk
+include power/power.mk
 include row/row.mk
 -include checks/row_checks.mk
 include checks/assertion_cases.mk
@@ -128,7 +129,7 @@ CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-o
   twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case \
   grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
   mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check row-ci-function \
-  assertion-cases row-random-start-case
+  assertion-cases row-random-start-case power-ci-function power-assertion-case power-ci-early
 
 ci:
 	@passed=0; failed=0; \

@@ -1,0 +1,1 @@
+../../discriminator/pdn.tcl
