@@ -99,18 +99,50 @@ $(PRE_ECO)/parasitics/SS.spef $(PRE_ECO)/parasitics/FF.spef: $(FINAL_DEF) $(FINA
 	signoff run $(CONFIG) -j $(THREADS) -D layout=6_final --only parasitics --out $(PRE_ECO)
 
 # Add SIGNOFF_FLAGS=--record to renew runs/signoff.csv
-# The project's own checks and the hand-off views follow on the same layout, whatever its verdict, and
-# then release 1.1's ECO and its sign-off, release 2.0's layout and sign-off, the spare base's, and 2.1's ECO
-# and sign-off, and the feedline row's layout and both its sign-offs
-signoff: $(SYNTH_NETLIST) $(SIGNED_DEF) $(SIGNED_GDS)
+# Every level is signed off, with the project's own checks and hand-off views on the same layout, whatever
+# its verdict. Levels that share nothing run side by side, each at SIGNOFF_BRANCH_THREADS threads with its
+# output in $(SIGNOFF_LOGS): 1.0 and then release 1.1's ECO on it, the grade, the spare base and then 2.1's
+# ECO on it, and 1.2. Each level's views are then held to 1.0's abstract, and the feedline row is laid out
+# from the slices' views and signed off at both levels side by side.
+SIGNOFF_BRANCH_THREADS ?= 4
+SIGNOFF_ROW_THREADS ?= 7
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+SIGNOFF_BRANCHES := base grade spares power
+SIGNOFF_TARGETS_base := signoff-base eco-signoff
+SIGNOFF_TARGETS_grade := grade-signoff
+SIGNOFF_TARGETS_spares := spares-signoff mask-signoff
+SIGNOFF_TARGETS_power := power-signoff
+.PHONY: signoff-base signoff-branches
+
+signoff-base: $(SYNTH_NETLIST) $(SIGNED_DEF) $(SIGNED_GDS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BLOCK)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks layout-check twelve-slots twelve-slots-case views || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-signoff || status=1; \
-	$(MAKE) --no-print-directory spares-signoff || status=1; \
-	$(MAKE) --no-print-directory mask-signoff || status=1; \
-	$(MAKE) --no-print-directory row-signoff || status=1; \
+	exit $$status
+
+# Run each branch's targets one after the other, all branches at once, and report each branch's verdicts
+signoff-branches:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(foreach branch,$(SIGNOFF_BRANCHES),echo "signoff: branch $(branch) starts: $(SIGNOFF_TARGETS_$(branch))";) true
+	@$(foreach branch,$(SIGNOFF_BRANCHES),( status=0; \
+	    for target in $(SIGNOFF_TARGETS_$(branch)); do \
+	        $(MAKE) --no-print-directory $$target THREADS=$(SIGNOFF_BRANCH_THREADS) VIEWS_LATER=1 || status=1; \
+	    done > $(SIGNOFF_LOGS)/$(branch).log 2>&1; \
+	    echo $$status > $(SIGNOFF_LOGS)/$(branch).status; \
+	    echo "signoff: branch $(branch) ended at $$(date +%H:%M:%S) with status $$status" ) & ) wait
+	@status=0; \
+	for branch in $(SIGNOFF_BRANCHES); do \
+	    grep -h '^SIGNOFF \|FAILED\|^make.*Error' $(SIGNOFF_LOGS)/$$branch.log | sed "s/^/signoff: $$branch: /"; \
+	    test "$$(cat $(SIGNOFF_LOGS)/$$branch.status)" = 0 || status=1; \
+	done; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-branches || status=1; \
+	$(MAKE) --no-print-directory grade-views-same-case spares-views-same-case mask-views-same-case \
+	  power-views-same-case || status=1; \
+	$(MAKE) --no-print-directory row-signoff THREADS=$(SIGNOFF_ROW_THREADS) ROW_SIDE_BY_SIDE=1 || status=1; \
 	exit $$status
 
 # Continuous integration
@@ -129,7 +161,8 @@ CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-o
   twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case \
   grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
   mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check row-ci-function \
-  assertion-cases row-random-start-case power-ci-function power-assertion-case power-ci-early
+  assertion-cases row-random-start-case power-ci-function power-assertion-case power-ci-early \
+  power-four-state-pins power-four-state-pins-case
 
 ci:
 	@passed=0; failed=0; \

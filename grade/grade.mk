@@ -49,7 +49,7 @@ grade-signoff: grade-layout
 	@status=0; \
 	$(GRADE_SIGNOFF) $(SIGNOFF_FLAGS) --out $(GRADE_BLOCK)/signoff/full || status=1; \
 	$(GRADE_MAKE) own-checks layout-check || status=1; \
-	$(MAKE) --no-print-directory grade-twelve-slots grade-views-same-case || status=1; \
+	$(MAKE) --no-print-directory grade-twelve-slots $(if $(VIEWS_LATER),grade-views,grade-views-same-case) || status=1; \
 	exit $$status
 
 # The grade's views beside 1.0's: the same abstract size, pins, pin shapes, outline and pin places

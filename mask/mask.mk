@@ -172,6 +172,6 @@ mask-signoff: mask-layout
 	@status=0; \
 	$(MASK_SIGNOFF) $(SIGNOFF_FLAGS) --out $(MASK_BLOCK)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks $(MASK_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory mask-four-state-case mask-layout-check mask-twelve-slots mask-views-same-case \
+	$(MAKE) --no-print-directory mask-four-state-case mask-layout-check mask-twelve-slots $(if $(VIEWS_LATER),mask-views,mask-views-same-case) \
 	  || status=1; \
 	exit $$status

@@ -56,7 +56,7 @@ spares-signoff: spares-layout
 	$(SPARES_SIGNOFF) $(SIGNOFF_FLAGS) --out $(SPARES_BLOCK)/signoff/full || status=1; \
 	$(SPARES_MAKE) own-checks layout-check || status=1; \
 	$(SPARES_MAKE) twelve-slots twelve-slots-case $(GRADE_SLOTS) || status=1; \
-	$(MAKE) --no-print-directory spares-views-same-case spares-digest-check spares-digest-case || status=1; \
+	$(MAKE) --no-print-directory $(if $(VIEWS_LATER),spares-views,spares-views-same-case) spares-digest-check spares-digest-case || status=1; \
 	exit $$status
 
 # Picture of the placed base with its spare cells marked

@@ -161,9 +161,20 @@ row-picture: $(ROW_BLOCK)/6_final.def row/picture.tcl
 # Sign-off of both levels on the shared layout, then the row's own checks, whatever the verdicts. The early
 # run comes first, on the placed row.
 row-signoff: row-final row-gds row-designs
+	@mkdir -p $(ROW_BLOCK)/signoff
 	@status=0; \
 	$(MAKE) --no-print-directory row-early || status=1; \
-	signoff run $(ROW_CONFIG_1_1) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROW_BLOCK)/signoff/full_1_1 || status=1; \
-	signoff run $(ROW_CONFIG_2_1) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROW_BLOCK)/signoff/full_2_1 || status=1; \
+	if [ -n "$(ROW_SIDE_BY_SIDE)" ]; then \
+	    signoff run $(ROW_CONFIG_1_1) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROW_BLOCK)/signoff/full_1_1 \
+	      > $(ROW_BLOCK)/signoff/full_1_1.log 2>&1 & first=$$!; \
+	    signoff run $(ROW_CONFIG_2_1) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROW_BLOCK)/signoff/full_2_1 \
+	      > $(ROW_BLOCK)/signoff/full_2_1.log 2>&1 & second=$$!; \
+	    wait $$first || status=1; \
+	    wait $$second || status=1; \
+	    cat $(ROW_BLOCK)/signoff/full_1_1.log $(ROW_BLOCK)/signoff/full_2_1.log; \
+	else \
+	    signoff run $(ROW_CONFIG_1_1) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROW_BLOCK)/signoff/full_1_1 || status=1; \
+	    signoff run $(ROW_CONFIG_2_1) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ROW_BLOCK)/signoff/full_2_1 || status=1; \
+	fi; \
 	$(MAKE) --no-print-directory row-abstracts-case row-check-all row-check-cases || status=1; \
 	exit $$status
