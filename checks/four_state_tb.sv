@@ -104,6 +104,85 @@ module four_state_tb;
   int unknown_mask = 0;
 `endif
 
+`ifdef MACRO_PINS
+  // Release 1.2's macro address registers have no reset and load only for a cycle that enables their
+  // macro, so a macro's addr_in needs to be known only while its ce_in is 1, and its wd_in only while
+  // ce_in and we_in are both 1, since a read ignores it
+  localparam int MACROS = 6;
+  localparam string MACRO_NAMES [MACROS] = '{
+    "u_matrix_memory.gen_bank[0].u_bank.u_macro",
+    "u_matrix_memory.gen_bank[1].u_bank.u_macro",
+    "u_weight_memory.gen_lane[0].u_wide.u_macro",
+    "u_weight_memory.gen_lane[0].u_narrow.u_macro",
+    "u_weight_memory.gen_lane[1].u_wide.u_macro",
+    "u_weight_memory.gen_lane[1].u_narrow.u_macro"
+  };
+
+  wire [MACROS-1:0][2:0] macro_control;
+  wire [MACROS-1:0][7:0] macro_address;
+  wire [MACROS-1:0]      macro_data_unknown;
+
+  // Gather the matrix banks' clk, ce_in and we_in, then addr_in and wd_in
+  for (genvar b = 0; b < 2; b++) begin : gen_bank_pins
+    assign macro_control[b] = {dut.u_matrix_memory.gen_bank[b].u_bank.u_macro.clk,
+      dut.u_matrix_memory.gen_bank[b].u_bank.u_macro.ce_in, dut.u_matrix_memory.gen_bank[b].u_bank.u_macro.we_in};
+    assign macro_address[b] = dut.u_matrix_memory.gen_bank[b].u_bank.u_macro.addr_in;
+    assign macro_data_unknown[b] = $isunknown(dut.u_matrix_memory.gen_bank[b].u_bank.u_macro.wd_in);
+  end
+
+  // Gather each weight lane's wide macro, then its narrow one
+  for (genvar l = 0; l < 2; l++) begin : gen_lane_pins
+    assign macro_control[2+2*l] = {dut.u_weight_memory.gen_lane[l].u_wide.u_macro.clk,
+      dut.u_weight_memory.gen_lane[l].u_wide.u_macro.ce_in, dut.u_weight_memory.gen_lane[l].u_wide.u_macro.we_in};
+    assign macro_address[2+2*l] = dut.u_weight_memory.gen_lane[l].u_wide.u_macro.addr_in;
+    assign macro_data_unknown[2+2*l] = $isunknown(dut.u_weight_memory.gen_lane[l].u_wide.u_macro.wd_in);
+
+    assign macro_control[3+2*l] = {dut.u_weight_memory.gen_lane[l].u_narrow.u_macro.clk,
+      dut.u_weight_memory.gen_lane[l].u_narrow.u_macro.ce_in, dut.u_weight_memory.gen_lane[l].u_narrow.u_macro.we_in};
+    assign macro_address[3+2*l] = dut.u_weight_memory.gen_lane[l].u_narrow.u_macro.addr_in;
+    assign macro_data_unknown[3+2*l] = $isunknown(dut.u_weight_memory.gen_lane[l].u_narrow.u_macro.wd_in);
+  end
+
+  int macro_enabled [MACROS] = '{default: 0};
+  int macro_unknown_control [MACROS] = '{default: 0};
+  int macro_unknown_data [MACROS] = '{default: 0};
+  int macro_idle_address [MACROS] = '{default: 0};
+  int unknown_macro = 0;
+
+  // Sample at the rising edge, where the macros take their pins, so that no stimulus set at the falling edge
+  // races the watch
+  always @(posedge clk) begin
+    if (checking) begin
+      for (int i = 0; i < MACROS; i++) begin
+        if ($isunknown(macro_control[i])) begin
+          macro_unknown_control[i]++;
+          unknown_macro++;
+          if (macro_unknown_control[i] == 1) begin
+            $display("four-state: first unknown macro control at %t: %s clk %b ce_in %b we_in %b",
+              $time, MACRO_NAMES[i], macro_control[i][2], macro_control[i][1], macro_control[i][0]);
+          end
+        end
+        if (macro_control[i][1] === 1'b1) begin
+          macro_enabled[i]++;
+          if ($isunknown(macro_address[i]) || (macro_control[i][0] === 1'b1 && macro_data_unknown[i])) begin
+            macro_unknown_data[i]++;
+            unknown_macro++;
+            if (macro_unknown_data[i] == 1) begin
+              $display("four-state: first unknown macro address, or data of a write, with ce_in 1 at %t: %s we_in %b addr_in %b wd_in %s",
+                $time, MACRO_NAMES[i], macro_control[i][0], macro_address[i], macro_data_unknown[i] ? "unknown" : "known");
+            end
+          end
+        end
+        if (macro_control[i][1] === 1'b0 && $isunknown(macro_address[i])) begin
+          macro_idle_address[i]++;
+        end
+      end
+    end
+  end
+`else
+  int unknown_macro = 0;
+`endif
+
   always @(negedge ring_clk) begin
     if (checking) begin
       ring_checks++;
@@ -231,7 +310,16 @@ module four_state_tb;
 `ifdef TONE_MASK
     $display("four-state: unknown tone_mask %0d cycles", unknown_mask);
 `endif
-    if (unknown_valid + unknown_final + unknown_scan + unknown_frame + unknown_mask > 0) begin
+`ifdef MACRO_PINS
+    for (int i = 0; i < MACROS; i++) begin
+      $display("four-state: macro %s: unknown control %0d cycles, unknown address or write data with ce_in 1 %0d of %0d cycles",
+        MACRO_NAMES[i], macro_unknown_control[i], macro_unknown_data[i], macro_enabled[i]);
+      $display("four-state: note: %s addr_in unknown while ce_in is 0 in %0d cycles",
+        MACRO_NAMES[i], macro_idle_address[i]);
+    end
+    $display("four-state: unknown macro pins %0d macro cycles", unknown_macro);
+`endif
+    if (unknown_valid + unknown_final + unknown_scan + unknown_frame + unknown_mask + unknown_macro > 0) begin
       $error("FOUR STATE FAIL");
     end else begin
       $display("FOUR STATE PASS");

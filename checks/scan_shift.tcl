@@ -29,8 +29,8 @@ proc reached_pins {net parity} {
         continue
       }
       set master [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master -> kind]} {
-        set next [expr {$kind eq "INV" ? !$parity : $parity}]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
+        set next [expr {$kind in {INV CKINV} ? !$parity : $parity}]
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend todo [list [$output getNet] $next]

@@ -18,3 +18,22 @@ power-ci-function: power-function
 power-ci-early: $(POWER_DESIGN)
 	@$(POWER_MAKE) synth
 	$(POWER_SIGNOFF) --early $(POWER_BLOCK)/1_synth/$(DESIGN).v --out $(POWER_BLOCK)/signoff/ci_early
+
+# The four-state run of 1.2 with the six macros' pins watched as well as the outputs
+.PHONY: power-four-state-pins power-four-state-pins-case four-state-pins-case
+power-four-state-pins: $(POWER_DESIGN)
+	@$(POWER_MAKE) four-state FOUR_STATE_EXTRA=-DMACRO_PINS
+
+# The same run must fail on a macro's chip enable left unknown after both resets. The case runs in 1.2's
+# own make, so that its log lands in 1.2's folder of faults.
+power-four-state-pins-case: $(POWER_DESIGN)
+	@$(POWER_MAKE) four-state-pins-case
+
+four-state-pins-case:
+	@mkdir -p $(FAULTS_DIR)
+	@echo "checks-faults: an unknown macro chip enable"
+	@$(call expect_failure,four-state,FOUR_STATE_TOPS="four_state_tb macro_pins_x" \
+	  FOUR_STATE_EXTRA="-DMACRO_PINS tests/cases/macro_pins_x/macro_pins_x.sv",the unknown macro chip enable)
+	@$(call failed_for,four_state/simulation.log,FOUR STATE FAIL)
+	@grep -q 'gen_lane\[1\]\.u_narrow\.u_macro: unknown control [1-9]' $(FAULTS_DIR)/four_state/simulation.log \
+	  || { echo "checks-faults: the run failed for another reason"; exit 1; }

@@ -47,7 +47,8 @@ power-signoff: power-layout
 	@status=0; \
 	$(POWER_SIGNOFF) $(SIGNOFF_FLAGS) --out $(POWER_BLOCK)/signoff/full || status=1; \
 	$(POWER_MAKE) own-checks layout-check || status=1; \
-	$(MAKE) --no-print-directory power-twelve-slots power-views-same-case power-breakdown || status=1; \
+	$(MAKE) --no-print-directory power-twelve-slots power-four-state-pins power-four-state-pins-case \
+	  $(if $(VIEWS_LATER),power-views,power-views-same-case) power-breakdown || status=1; \
 	exit $$status
 
 # 1.2's views beside 1.0's: the same abstract size, pins, pin shapes, outline and pin places
