@@ -133,7 +133,9 @@ signoff-branches:
 	@status=0; \
 	for branch in $(SIGNOFF_BRANCHES); do \
 	    grep -h '^SIGNOFF \|FAILED\|^make.*Error' $(SIGNOFF_LOGS)/$$branch.log | sed "s/^/signoff: $$branch: /"; \
-	    test "$$(cat $(SIGNOFF_LOGS)/$$branch.status)" = 0 || status=1; \
+	    if [ "$$(cat $(SIGNOFF_LOGS)/$$branch.status)" != 0 ]; then \
+	        status=1; tail -5 $(SIGNOFF_LOGS)/$$branch.log | sed "s/^/signoff: $$branch: /"; \
+	    fi; \
 	done; \
 	exit $$status
 
