@@ -3,7 +3,9 @@
 # Programs: synthesis, and placement and routing
 SYNTHESIS := gatesyn
 PNR := laypnr
-PNR_BATCH = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+# Layouts repeat exactly only at one thread count, so every layout runs at LAYOUT_THREADS whatever THREADS is
+LAYOUT_THREADS ?= 8
+PNR_BATCH = $(PNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS)
 
 # Slow corner libraries, macros last since the first sets the units
 PLATFORM := $(FLOW_HOME)/platforms/asap7
