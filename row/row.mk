@@ -10,7 +10,7 @@ ROW_NETLIST := $(ROW_BLOCK)/1_synth/$(ROW).v
 ROW_SDC_SOURCES := constraints/feedline_row_derates.sdc constraints/feedline_row_func.sdc constraints/feedline_row_1250mhz_func.sdc \
   constraints/feedline_row_shift.sdc constraints/feedline_row_common.sdc constraints/feedline_row_insertion.tcl
 ROW_ACCESS_LEF := $(ROW_BLOCK)/discriminator_access.lef
-ROW_ENV := DESIGN=$(ROW) FLOW_DIR=flow RESULTS_DIR=$(ROW_BLOCK) NETLIST=$(ROW_NETLIST) THREADS=$(THREADS) \
+ROW_ENV := DESIGN=$(ROW) FLOW_DIR=flow RESULTS_DIR=$(ROW_BLOCK) NETLIST=$(ROW_NETLIST) THREADS=$(LAYOUT_THREADS) \
   SLICE_VIEWS=$(ROW_SLICE_2_1) SLICE_ACCESS_LEF=$(ROW_ACCESS_LEF) SLICE_RELEASE=2_1 \
   SDC_FILE=constraints/feedline_row_1250mhz_func.sdc
 STA ?= sta
