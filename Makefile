@@ -120,9 +120,11 @@ signoff-base: $(SYNTH_NETLIST) $(SIGNED_DEF) $(SIGNED_GDS)
 	$(MAKE) --no-print-directory own-checks layout-check twelve-slots twelve-slots-case views || status=1; \
 	exit $$status
 
-# Run each branch's targets one after the other, all branches at once, and report each branch's verdicts
+# Run each branch's targets one after the other, all branches at once, and report each branch's verdicts.
+# The patched copies come first, since the grade's serves the spare base too.
 signoff-branches:
 	@mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory $(ECO_DESIGN) $(GRADE_DESIGN) $(MASK_DESIGN) $(POWER_DESIGN)
 	@$(foreach branch,$(SIGNOFF_BRANCHES),echo "signoff: branch $(branch) starts: $(SIGNOFF_TARGETS_$(branch))";) true
 	@$(foreach branch,$(SIGNOFF_BRANCHES),( status=0; \
 	    for target in $(SIGNOFF_TARGETS_$(branch)); do \
