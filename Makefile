@@ -32,15 +32,16 @@ PRE_ECO := $(BLOCK)/signoff/pre_eco
 # Content stamps
 # A stage names its inputs in STAMP_INPUTS_name and depends on $(call stamp,name). The stamp is
 # rewritten only when the inputs' content changes, so a touched file redoes no stage. Inputs that
-# other stages write are made first.
+# other stages write are made first. Each make writes its own temporary file, since side-by-side sign-off
+# branches check shared stamps at once.
 STAMPS := $(BLOCK)/stamps
 stamp = $(STAMPS)/$(1).sha256
 
 .SECONDEXPANSION:
 $(STAMPS)/%.sha256: $$(STAMP_INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(STAMP_NOTE_$*)"; sha256sum $(STAMP_INPUTS_$*); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $* changed"; fi
+	@new=$@.$$$$.new; { echo "$(STAMP_NOTE_$*)"; sha256sum $(STAMP_INPUTS_$*); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: inputs of $* changed"; fi
 
 FORCE:
 
