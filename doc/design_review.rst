@@ -16,8 +16,10 @@ of the grade. Rows H1 to H5 come from the review of release 2.2, the feedline
 row, a level above the block that holds its 12 slices; that review numbers them
 S1 to S5, which rows S1 to S3 of the second reading already use here. Row H6
 is not a review finding. The row's gate-level sign-off found it (run 35), and
-it is listed here with its fix in release 2.2.1. A later change to the
-architecture is reviewed in the same way and adds its rows here.
+it is listed here with its fix in release 2.2.1. Rows P1 to P4 come from the
+review of release 1.2, the power recovery, which lays out 1.1's function again
+for less power in the standard cells. A later change to the architecture is
+reviewed in the same way and adds its rows here.
 
 The review of the second outline worked pin rows against face lengths, track
 counts through the SRAM channels and over the macros for the 288 bits of SRAM
@@ -492,3 +494,51 @@ stated outcome, and low when it breaks a rule in a corner case.
        planted after the reset, ``make row-random-start-case``, in which a
        random start of the row bench passes with the guard and fails without
        it, and ``gatesim`` at both row levels (runs 37 and 38)
+   * - P1. A goal on the total power is met by a view effect
+     - Each SRAM view charges 1.345 pJ on every clock edge whatever ``ce_in``
+       holds. Gating the six macro clocks at their busy rates would lower
+       ``power_mw`` from 51.9 to about 43.0 mW, so a goal of 45.0 mW would
+       pass with the cells' power 14% above 1.1's, while silicon saves only
+       the clock pins' 25 fF and their leaf buffers.
+     - high
+     - The goal is on the standard cells, ``cell_power_mw`` = ``power_mw -
+       macro_power_mw``, at most 12.2 mW. A macro clock gate is judged on that
+       figure like any other change, and the records give the macros' figure
+       beside it.
+     - Both levels' ``cell_power_mw`` and ``macro_power_mw`` and the macros'
+       rows of ``power/instances.tsv`` from the same ``make signoff``. 1.2
+       gates no macro clock, so its macros draw what 1.1's draw (runs 39 and
+       40)
+   * - P2. The power window is not locked
+     - The workload and its window stood in the project's configuration, so a
+       ``to_ns`` in the bench's idle tail would lower the figure with no design
+       change.
+     - medium
+     - The power table's mode, workload and window are in the locked limits,
+       and a goal ``workload_ns`` of at least 4,146 holds the whole window.
+     - ``signoff validate`` of 1.2's configuration, which sets none of them,
+       and ``workload_ns`` = 4,146 at 1.1 and 1.2 (runs 39 and 40)
+   * - P3. The four-state rule for the macros' inputs cannot be met
+     - After both resets, ``addr_in`` and ``wd_in`` of all six macros come
+       from registers without a reset, so they stay unknown until the first
+       access, and meeting the rule would need resets on about 180 bits with
+       no function.
+     - low
+     - Each macro's clock pin, ``ce_in`` and ``we_in`` must be known after
+       reset. ``addr_in`` and ``wd_in`` may be unknown while ``ce_in`` is 0.
+     - ``make power-four-state-pins``, the four-state run of 1.2's RTL with
+       the six macros' pins watched (the clock pin, ``ce_in`` and ``we_in`` in
+       every cycle after the reset, ``addr_in`` while ``ce_in`` is 1 and
+       ``wd_in`` while a write is enabled, since a read ignores it), and its
+       case, which fails on a chip enable forced unknown. The run's 799
+       enabled cycles are all reads, so the write-data watch is not
+       exercised there
+   * - P4. CI time
+     - CI took 27 minutes in run 38, against an aim of 20, and a new level
+       built like the grade would add a synthesis, a placement, an
+       equivalence proof and a floorplan check.
+     - medium
+     - CI runs 1.2's function checks, its planted assertion error and an
+       ``--early`` run on its synthesized netlist. Its flow through placement
+       runs in ``make signoff``.
+     - ``.ci/run`` on a fresh clone, timed

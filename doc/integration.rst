@@ -388,6 +388,46 @@ change. The obstructions and wiring inside the L differ, and the Liberty arcs
 may differ by a few picoseconds. Take the 1.1 views as a whole, and do not mix
 them with 1.0's.
 
+Release 1.2, power recovery
+---------------------------
+
+Release 1.2 has 1.1's function, clocks, ports, pin places and abstract, and is
+synthesized and laid out again for less power in the standard cells. Its views
+are written into ``build/discriminator_1_2/handoff/``, and
+``make power-views-same`` finds the same abstract size, pins, pin shapes, die
+area and pin places as 1.0's, so any slot takes 1.2 in place of 1.1. As with
+1.1, take its views as a whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Power at the workload, TT (estimate)
+     - 1.1, one slice
+     - 1.2, one slice
+     - 1.1, 12 slices
+     - 1.2, 12 slices
+   * - Standard cells
+     - 13.56 mW
+     - 12.78 mW
+     - 163 mW
+     - 153 mW
+   * - SRAM macros
+     - 38.30 mW
+     - 38.30 mW
+     - 460 mW
+     - 460 mW
+   * - Total
+     - 51.86 mW
+     - 51.08 mW
+     - 622 mW
+     - 613 mW
+
+The figures come from the power check of each level at the locked workload
+(runs 39 and 40). 1.2 gates no macro clock, so its macros draw what 1.1's draw.
+1.2 misses its goal of 12.2 mW in the cells and is not signed off (see the
+README).
+
 Release 2.0, the 1.25 GHz grade
 -------------------------------
 

@@ -8,12 +8,17 @@ accumulator file and registers, and the status that the host reads back. This
 page gives what you see at every port and register, the exact arithmetic, and the
 outcome wherever two requests meet on one address or resource.
 
-The page holds for releases 1.0 and 1.1, for the 1.25 GHz grade (release
+The page holds for releases 1.0, 1.1 and 1.2, for the 1.25 GHz grade (release
 2.0) and for release 2.1. The grade has release 1.1's function, ports and
 registers, and runs ``clk`` at 1.25 GHz in ``func``. Release 2.1 is the grade
 with a tone mask (TONE_MASK), and nothing else changes. Figures in cycles hold
 for all of them. Where a time in ns follows ``clk``, it is given for both clock
 rates.
+
+Release 1.2 is release 1.1 laid out again for less power at 1.0 GHz. Nothing
+that you see at its ports or registers changes: every port, register, bit
+position, rule, rate, latency and reset outcome on this page is 1.1's, cycle for
+cycle, and the same testbench runs on both.
 
 The feedline row of release 2.2 changes nothing at a slice's ports. Its own
 ports are the slices' ports on packed buses, with one ring and eight scan

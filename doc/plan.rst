@@ -1050,6 +1050,125 @@ layer. The pins, size and outline are unchanged. The check that 1.1's and
 2.1's abstracts are the same reads the released files, and the GDS merge
 takes each release's released layout.
 
+Power recovery (release 1.2)
+----------------------------
+
+Release 1.2 is release 1.1's function, clocks, outline, pins and abstract,
+synthesized and laid out again for less power in the standard cells, so that it
+can stand in any of the 12 slots in place of 1.1. Its level is
+``discriminator_1_2``, configured in ``signoff/discriminator_1_2.toml``, and
+its RTL is 1.1's with ``power/rtl.patch`` applied after ``eco/rtl.patch``. The
+power is that of the sign-off's power check at the locked workload (the locked
+bench's ``workload`` run from 307,550 to 311,696 ns, typical corner, 1.0 ns).
+Its goal is on the standard cells, ``power_mw - macro_power_mw``, at most
+12.2 mW, 10% under 1.1's 13.56 mW. The macros' own figure is not a goal,
+because most of it is the views' clock charge and the stated power that the
+sign-off adds to each instance.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+At the workload, 1.1's cells draw 13.56 mW (run 39). A flip-flop costs about
+1.4 uW at a clock edge in every cycle whatever its data do, and nearly every
+register already sits behind one of 93 clock gates, so the registers and the
+clock tree follow from how many registers are clocked in a cycle. The MAC lanes
+run in 99% of cycles and the scoring lanes in 86%, so most of the power is
+work that the workload asks for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group (run 39)
+     - 1.1 (mW)
+     - Share of the cells
+   * - Flip-flops
+     - 5.961
+     - 44%
+   * - Combinational cells and hold cells
+     - 5.313
+     - 39%
+   * - Clock buffers and gates
+     - 2.284
+     - 17%
+   * - of which MAC lanes, logic and registers
+     - 5.232
+     - 39%
+   * - of which scoring lanes, logic and registers
+     - 3.795
+     - 28%
+
+What changes
+~~~~~~~~~~~~
+
+Three register and datapath changes are kept, each taken from the breakdown.
+Nothing else in the RTL changes, and the Readout discriminator interface holds
+unchanged for 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 15 15
+
+   * - Change
+     - Cause in 1.1
+     - Estimate (mW)
+     - Run 40 (mW)
+   * - One row adder for each MAC lane
+     - Each lane added the product to both rows' sums in every cycle, and only
+       the row of the product's slot took the sum.
+     - -0.3 to -0.45
+     - -0.163
+   * - Sample taken with slot 0 alone (``u_sample_gate``)
+     - A column's two slots read the same sample, so every second load
+       repeated it.
+     - -0.1
+     - -0.034 (-0.079 in the registers, +0.045 in the eight gates)
+   * - Macro address registers on the next cycle's chip enable
+       (``u_address_gate``)
+     - The weight and matrix macros' address registers loaded in every cycle,
+       and a macro reads its address only in a cycle that enables it.
+     - -0.1
+     - -0.079 (-0.109 in the registers and their logic, +0.030 in the six
+       gates)
+
+The three changes give 0.28 mW in the groups that they touch. The rest of the
+cut, 0.5 mW, comes with 1.2's own layout. Its clock tree draws 1.461 mW against
+1.736 mW in 1.1, which kept 1.0's tree with the ECO's registers added to its
+nets, and its logic 5.00 mW against 5.22 mW. This part is not the fresh layout
+alone: 1.1's own RTL, laid out afresh by the same flow, drew 13.73 mW (run 40).
+It also comes from 1.2's netlist, which synthesis builds with about 1,000 fewer
+cells.
+
+The clock structure stays 1.0's. The tree is built by the same plan
+(``clk`` from one root, each clock gate balanced inside the register tree,
+leaf buffers at the six SRAM clock pins). 1.2 adds 14 gates, one for each
+MAC lane's sample and one for each macro's address register, so it has 107
+gates in place of 93. The macros' clocks are not gated: their six clock
+buffers draw 0.117 mW, so a gate at the macros' busy rates would save at most
+0.06 mW of cell power before the gates' own, while the macros' figure would
+fall by about 8.8 mW as a view effect.
+
+Layout settings that reach the cells' power were judged by the power check of
+each try on the same workload (run 40): bigger sink clusters, edges of 35, 42
+and 70 ps at the registers, denser placement, power recovery and power-priced
+placement in the router, and a synthesis that prices power. None lowered the
+figure, and several broke the routing or timing, so 1.2 keeps 1.0's settings
+but one, the global route's start with five known overflows at lane B's
+column edge.
+
+Result and the goal
+~~~~~~~~~~~~~~~~~~~
+
+1.2's cells draw 12.78 mW (run 40), 5.7% under 1.1 and 0.58 mW over the goal.
+A second set of gates (the scoring lanes' operands, the decide unit's best
+scores, the file's read addresses, and the control unit's return word and drop
+count) saved 0.17 mW on the registers that it gated, but its seven gates added
+0.08 mW of tree and the layout moved the rest, so the cells drew 12.83 mW and
+the set was not kept. What is left is clocked work: 2,500 register clocks a
+cycle at 1.4 uW each, and the multipliers, whose inputs change in every cycle.
+A further cut needs a change to the MAC lanes' or scoring lanes' product stage,
+the two stages that set the clock, and is not part of 1.2.
+
 Clocks
 ------
 

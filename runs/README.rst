@@ -402,6 +402,26 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      - 176
      - ``38_release_2_2_1.rst``
+   * - 39
+     - ``faa5c70``
+     - power check of 1.1 alone on run 38's layout: the breakdown by unit and cell function
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``39_power_baseline.rst``
+   * - 40
+     - ``a21a32a``
+     - release 1.2: first layout and sign-off (12.78 mW in the cells, goal 12.2 missed), eleven layout tries, a second set of gates not kept
+     - +40.0
+     - 0
+     - +4.1
+     - 5
+     - 0
+     - 4,313
+     - ``40_power_tries.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
@@ -410,6 +430,8 @@ the RTL only through the patch in ``eco/``, applied to a copy, release 2.0
 only through ``grade/rtl.patch``, applied after it to a copy of its own, and
 release 2.1 only through ``mask/rtl.patch``, applied after both. Release 2.2.1 changes the RTL and the three patches only in the
 assertions' guard, which synthesis drops, so no netlist changes (run 37).
+Release 1.2 changes the RTL only through ``power/rtl.patch``, applied after
+``eco/rtl.patch`` to a copy of its own.
 
 ``signoff.csv`` holds the main figures of the releases, as the sign-off
 command's ``--record`` wrote them, under the names ``discriminator`` (1.0, the
@@ -429,4 +451,6 @@ ECO's spare gates and routed nets on 2.1's layout (runs 30 and 31). The
 ECO's change list, ``discriminator_2_1_eco_changes.txt``, is written by the
 ECO script. ``feedline_row_routed.png`` shows the routed row whole, and
 ``feedline_row_channel.png`` slice 2's channel with its decision wires, port
-buffers and the hops in the margin beside it (run 38).
+buffers and the hops in the margin beside it (run 38). ``discriminator_1_2_placed.png`` and
+``discriminator_1_2_routed.png`` show release 1.2's layout as placed and after
+its ECO (run 40).
