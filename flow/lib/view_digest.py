@@ -21,7 +21,8 @@ def gds_bytes(path):
     return bytes(data)
 
 
-# Name each table template by its content, since the model writer numbers templates in no fixed order
+# Name each table template by its content and sort the templates apart from the cells, since the model
+# writer numbers and orders templates in no fixed way
 def liberty_bytes(path):
     text = path.read_text()
     template = re.compile(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", re.S)
@@ -29,10 +30,11 @@ def liberty_bytes(path):
     for match in template.finditer(text):
         body = " ".join(match.group(2).split())
         names[match.group(1)] = "t" + hashlib.sha256(body.encode()).hexdigest()[:12]
-    text = template.sub(lambda match: f"lu_table_template({names[match.group(1)]}) {{{match.group(2)}}}", text)
+    blocks = sorted(f"lu_table_template({names[match.group(1)]}) {{{' '.join(match.group(2).split())}}}"
+                    for match in template.finditer(text))
+    text = template.sub("", text)
     text = re.sub(r"\((\w+)\)", lambda match: f"({names.get(match.group(1), match.group(1))})", text)
-    groups = re.split(r"\n(?=\s*lu_table_template\()", text)
-    return "\n".join(sorted(groups)).encode()
+    return ("\n".join(blocks) + "\n" + text).encode()
 
 
 # Sort the constraint lines, which the writer gives in no fixed order
