@@ -79,6 +79,27 @@ discriminator_1_1,stride_lane_cycles,256
 discriminator_1_1,synth_cells,24388
 discriminator_1_1,timed_endpoints,24246
 discriminator_1_1,wire_length_um,299249
+discriminator_1_2,bench_decision_latency_cycles,80
+discriminator_1_2,bench_mac_lanes,8
+discriminator_1_2,bench_stride_cycles,32
+discriminator_1_2,bench_workload_end_ns,311696
+discriminator_1_2,bench_workload_start_ns,307550
+discriminator_1_2,cell_area_um2,4312.84
+discriminator_1_2,cell_power_mw,12.7798
+discriminator_1_2,core_area_um2,29117.9
+discriminator_1_2,die_area_um2,29487.7
+discriminator_1_2,excepted_endpoints,716
+discriminator_1_2,exceptions,13
+discriminator_1_2,hold_slack_ns,0.004135
+discriminator_1_2,latency_beyond_stride,48
+discriminator_1_2,max_delays_ns,11
+discriminator_1_2,period_ns,1
+discriminator_1_2,power_mw,51.0874
+discriminator_1_2,setup_slack_ns,0.040018
+discriminator_1_2,stride_lane_cycles,256
+discriminator_1_2,synth_cells,22977
+discriminator_1_2,timed_endpoints,24274
+discriminator_1_2,wire_length_um,285298
 discriminator_2_1,bench_decision_latency_cycles,80
 discriminator_2_1,bench_mac_lanes,8
 discriminator_2_1,bench_stride_cycles,32
