@@ -137,6 +137,6 @@ CI
 
 ``.ci/run`` on a fresh clone of ``1554506`` with an empty home, started beside
 this run's branches (load about 18 on 15 cores): 32 passed, 0 failed, in
-36 min 48 s. That time is not CI's own; see the README for the run on the
-final commit.
+36 min 48 s. That time is not CI's own. Run alone on a fresh clone of
+``4780e76`` (records only since), it passed 32 of 32 in 26 min 37 s.
 
