@@ -422,6 +422,16 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      - 4,313
      - ``40_power_tries.rst``
+   * - 41
+     - ``1554506``
+     - release 1.2: clean side-by-side ``make signoff`` (five block levels PASS, 1.2 and rows OPEN), 1.2's release run, CI
+     - +40.0
+     - 0
+     - +4.1
+     - 5
+     - 0
+     - 4,313
+     - ``41_release_1_2.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
@@ -438,7 +448,8 @@ command's ``--record`` wrote them, under the names ``discriminator`` (1.0, the
 same figures as run 13), ``discriminator_1_1`` (1.1, run 21),
 ``discriminator_1250mhz`` (2.0, run 28), ``discriminator_1250mhz_spares`` (the
 spare base) and ``discriminator_2_1`` (2.1), both from run 33, and
-``feedline_row`` and ``feedline_row_1250mhz`` (the row, run 38). Each
+``feedline_row`` and ``feedline_row_1250mhz`` (the row, run 38), and
+``discriminator_1_2`` (1.2, run 41). Each
 configuration's record check reads its own rows. ``discriminator_placed.png``
 and ``discriminator_routed.png`` show the 1.0 layout as placed and after the
 timing ECO (run 13). ``discriminator_1_1_placed.png`` marks the cells of the
