@@ -144,10 +144,13 @@ module four_state_tb;
   end
 
   int macro_enabled [MACROS] = '{default: 0};
+  int macro_writes [MACROS] = '{default: 0};
   int macro_unknown_control [MACROS] = '{default: 0};
-  int macro_unknown_data [MACROS] = '{default: 0};
+  int macro_unknown_address [MACROS] = '{default: 0};
+  int macro_unknown_write_data [MACROS] = '{default: 0};
   int macro_idle_address [MACROS] = '{default: 0};
   int unknown_macro = 0;
+  int unwritten_macros = 0;
 
   // Sample at the rising edge, where the macros take their pins, so that no stimulus set at the falling edge
   // races the watch
@@ -164,12 +167,23 @@ module four_state_tb;
         end
         if (macro_control[i][1] === 1'b1) begin
           macro_enabled[i]++;
-          if ($isunknown(macro_address[i]) || (macro_control[i][0] === 1'b1 && macro_data_unknown[i])) begin
-            macro_unknown_data[i]++;
+          if ($isunknown(macro_address[i])) begin
+            macro_unknown_address[i]++;
             unknown_macro++;
-            if (macro_unknown_data[i] == 1) begin
-              $display("four-state: first unknown macro address, or data of a write, with ce_in 1 at %t: %s we_in %b addr_in %b wd_in %s",
-                $time, MACRO_NAMES[i], macro_control[i][0], macro_address[i], macro_data_unknown[i] ? "unknown" : "known");
+            if (macro_unknown_address[i] == 1) begin
+              $display("four-state: first unknown macro address with ce_in 1 at %t: %s we_in %b addr_in %b",
+                $time, MACRO_NAMES[i], macro_control[i][0], macro_address[i]);
+            end
+          end
+        end
+        if (macro_control[i][1] === 1'b1 && macro_control[i][0] === 1'b1) begin
+          macro_writes[i]++;
+          if (macro_data_unknown[i]) begin
+            macro_unknown_write_data[i]++;
+            unknown_macro++;
+            if (macro_unknown_write_data[i] == 1) begin
+              $display("four-state: first unknown macro write data with ce_in and we_in 1 at %t: %s addr_in %b",
+                $time, MACRO_NAMES[i], macro_address[i]);
             end
           end
         end
@@ -181,6 +195,7 @@ module four_state_tb;
   end
 `else
   int unknown_macro = 0;
+  int unwritten_macros = 0;
 `endif
 
   always @(negedge ring_clk) begin
@@ -211,10 +226,10 @@ module four_state_tb;
   endtask
 
   // Send a frame to this slice (hop 0), closed by its check word over the earlier words
-  task automatic ring_frame(logic [2:0] opcode, logic [14:0] body [$]);
+  task automatic ring_frame(logic [2:0] opcode, logic [14:0] body [$], logic [2:0] select = 3'd0);
     logic [14:0] check;
     logic [14:0] header;
-    header = {4'd0, opcode, 3'd0, 5'd0};
+    header = {4'd0, opcode, select, 5'd0};
     check = {CHECK_START[13:0], CHECK_START[14]} ^ header;
     ring_word({1'b1, header});
     foreach (body[i]) begin
@@ -233,6 +248,34 @@ module four_state_tb;
     ring_frame(3'd3, {15'd3});
     ring_frame(3'd6, {15'd0, 15'd0, 15'd0});
   endtask
+
+`ifdef MACRO_PINS
+  // Write one row of each macro, in select order, so that the write data watch is exercised
+  task automatic ring_rows();
+    for (int select = 0; select < MACROS; select++) begin
+      int used;
+      logic [134:0] row;
+      logic [14:0] body [$];
+
+      // Fill the row's used bits and leave the rest 0, as the frame check requires above the macro's width
+      used = select < 2 ? 96 : select % 2 == 1 ? 64 : 128;
+      row = '0;
+      for (int word = 0; word < 4; word++) begin
+        row[32*word+:32] = $urandom;
+      end
+      row &= (135'd1 << used) - 1'b1;
+
+      body = {15'd0};
+      for (int word = 0; word < 9; word++) begin
+        body.push_back(row[15*word+:15]);
+      end
+      ring_frame(3'd1, body, 3'(select));
+
+      // Wait for the request to complete, since a frame that finds one pending is refused
+      ring_idle(10);
+    end
+  endtask
+`endif
 
   // Stream beats: one window of strides 0 to 3, the last with TLAST
   task automatic beats();
@@ -264,6 +307,12 @@ module four_state_tb;
     ring_rst_n = 1'b1;
     $display("four-state: both resets released");
     repeat (100) @(posedge clk);
+
+`ifdef MACRO_PINS
+    // Load a row of each macro before the first window
+    $display("four-state: a row write to each of the six macros");
+    ring_rows();
+`endif
 
     // Traffic on both interfaces
     $display("four-state: a window of beats and ring frames");
@@ -312,14 +361,20 @@ module four_state_tb;
 `endif
 `ifdef MACRO_PINS
     for (int i = 0; i < MACROS; i++) begin
-      $display("four-state: macro %s: unknown control %0d cycles, unknown address or write data with ce_in 1 %0d of %0d cycles",
-        MACRO_NAMES[i], macro_unknown_control[i], macro_unknown_data[i], macro_enabled[i]);
+      $display("four-state: macro %s: unknown control %0d cycles, unknown addr_in %0d of %0d enabled cycles, unknown wd_in %0d of %0d writes, %0d reads",
+        MACRO_NAMES[i], macro_unknown_control[i], macro_unknown_address[i], macro_enabled[i],
+        macro_unknown_write_data[i], macro_writes[i], macro_enabled[i] - macro_writes[i]);
       $display("four-state: note: %s addr_in unknown while ce_in is 0 in %0d cycles",
         MACRO_NAMES[i], macro_idle_address[i]);
+      if (macro_writes[i] == 0) begin
+        unwritten_macros++;
+        $display("four-state: macro %s saw no enabled write, so its write data went unchecked", MACRO_NAMES[i]);
+      end
     end
     $display("four-state: unknown macro pins %0d macro cycles", unknown_macro);
 `endif
-    if (unknown_valid + unknown_final + unknown_scan + unknown_frame + unknown_mask + unknown_macro > 0) begin
+    if (unknown_valid + unknown_final + unknown_scan + unknown_frame + unknown_mask + unknown_macro
+      + unwritten_macros > 0) begin
       $error("FOUR STATE FAIL");
     end else begin
       $display("FOUR STATE PASS");

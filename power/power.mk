@@ -47,7 +47,7 @@ power-signoff: power-layout
 	@status=0; \
 	$(POWER_SIGNOFF) $(SIGNOFF_FLAGS) --out $(POWER_BLOCK)/signoff/full || status=1; \
 	$(POWER_MAKE) own-checks layout-check || status=1; \
-	$(MAKE) --no-print-directory power-twelve-slots power-four-state-pins power-four-state-pins-case \
+	$(MAKE) --no-print-directory power-twelve-slots power-four-state-pins power-four-state-pins-case power-four-state-write-case \
 	  $(if $(VIEWS_LATER),power-views,power-views-same-case) power-breakdown || status=1; \
 	exit $$status
 
