@@ -7,6 +7,42 @@ a slice, and its feedline's demodulator sits in the slice's notch. The slices
 are numbered 0 to 11 in ring order. Nothing in a slice depends on its number,
 because a ring frame finds its slice by hop count.
 
+Which level for which slot
+--------------------------
+
+Take the level that matches the feedline's core clock. The feedline row is
+built from releases 1.1 and 2.1. No slot takes release 1.2 while its power goal
+is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 12 34
+
+   * - Slot kind
+     - Level
+     - Clock
+     - Note
+   * - One feedline at 1.0 GHz
+     - Release 1.1 (``discriminator_1_1``)
+     - 1.0 GHz
+     - ECO on the routed layout of release 1.0, which is the layout beneath it
+   * - One feedline at 1.25 GHz
+     - Release 2.1 (``discriminator_2_1``)
+     - 1.25 GHz
+     - Metal-only ECO on the spare base of release 2.0
+   * - Row of 12 feedlines at 1.0 GHz
+     - ``feedline_row``
+     - 1.0 GHz
+     - Twelve 1.1 slices
+   * - Row of 12 feedlines at 1.25 GHz
+     - ``feedline_row_1250mhz``
+     - 1.25 GHz
+     - Twelve 2.1 slices
+   * - None
+     - Release 1.2 (``discriminator_1_2``)
+     - 1.0 GHz
+     - Not signed off while its power goal is open
+
 Outline and notch
 -----------------
 
@@ -269,9 +305,17 @@ records).
      - 0.79 mW
      - 9.5 mW
 
-The figures come from the sustained workload run (run 13). The SRAM power is
-what their typical views and the stated 4 mW for each 256x128 and 2.5 mW for
-each 256x64 give, so the totals are estimates.
+The figures come from the sustained workload run (run 13) of the locked bench.
+In that workload the matrix terms and the integrals are drawn uniformly over
+their whole ranges (matrix terms between -2047 and 2047, integrals between
+-32767 and 32767), and eight windows of 16 strides run back to back at the full
+stride rate. Each tone's weights are drawn between -2047 and 2047, but in two
+of the three record styles that the bench picks for a tone, its hypotheses
+share all weights but one or all of them, with biases of at most 300 in size.
+Every power figure here is therefore for near-worst data activity in the MAC
+lanes, and the scoring lanes' weights change less often than fully random
+weights would. The SRAM power is what their typical views and the stated 4 mW
+for each 256x128 and 2.5 mW for each 256x64 give, so the totals are estimates.
 
 Hand-off views
 --------------
@@ -395,8 +439,9 @@ Release 1.2 has 1.1's function, clocks, ports, pin places and abstract, and is
 synthesized and laid out again for less power in the standard cells. Its views
 are written into ``build/discriminator_1_2/handoff/``, and
 ``make power-views-same`` finds the same abstract size, pins, pin shapes, die
-area and pin places as 1.0's, so any slot takes 1.2 in place of 1.1. As with
-1.1, take its views as a whole.
+area and pin places as 1.0's, so 1.2's views fit any slot that takes 1.1.
+No slot takes 1.2 while its power goal is open. As with 1.1, take its views as
+a whole.
 
 .. list-table::
    :header-rows: 1
@@ -424,9 +469,10 @@ area and pin places as 1.0's, so any slot takes 1.2 in place of 1.1. As with
      - 613 mW
 
 The figures come from the power check of each level at the locked workload
-(runs 39 and 40). 1.2 gates no macro clock, so its macros draw what 1.1's draw.
-1.2 misses its goal of 12.2 mW in the cells and is not signed off (see the
-README).
+(runs 39 and 40), with the near-worst data activity given under Power. 1.2
+gates no macro clock, so its macros draw what 1.1's draw. 1.2 misses its goal
+of 12.2 mW in the cells and is not signed off (see the Release notes, section
+Release 1.2).
 
 Release 2.0, the 1.25 GHz grade
 -------------------------------
@@ -460,7 +506,8 @@ What the faster slots need:
   25.6 ns (run 26).
 - Power at the workload is 65.6 mW at TT for one slice, 787 mW for twelve, with
   the SRAMs taken at 5.0 mW for each 256x128 and 3.125 mW for each 256x64, 1.25
-  times 1.0's, since they make the same accesses a cycle. The static drop from
+  times 1.0's, since they make the same accesses a cycle. The workload and its
+  near-worst data activity are those given under Power. The static drop from
   the block's M9 pins is 0.92% on ``VDD`` and 0.78% on ``VSS``, within the
   block's half of the 3% limit (run 25).
 - Scan: eight chains as in 1.0, 767 flops on each core chain and 250 on the
