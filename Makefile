@@ -162,22 +162,48 @@ ci-early: $(PLACED_DEF)
 
 ci-check: layout-check layout-check-case
 
-CI_STEPS := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
-  twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case \
-  grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
-  mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check row-ci-function \
-  assertion-cases row-random-start-case power-ci-function power-assertion-case power-ci-early \
-  power-four-state-pins power-four-state-pins-case
+# CI steps in three branches that share no build folder, run side by side, each step in turn within its branch
+CI_STEPS_base := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
+  twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case
+CI_STEPS_grade := grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
+  mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check
+CI_STEPS_rest := row-ci-function assertion-cases row-random-start-case power-ci-function power-assertion-case \
+  power-ci-early power-four-state-pins power-four-state-pins-case power-four-state-write-case
+CI_BRANCHES := base grade rest
+CI_STEPS = $(foreach branch,$(CI_BRANCHES),$(CI_STEPS_$(branch)))
+CI_BRANCH_THREADS ?= 5
+CI_LOGS := $(BUILD)/ci_logs
 
+# Make the patched copies first, since several branches read them. Each branch's output goes to its own log,
+# which is printed whole once every branch has ended, with each step's verdict and time.
 ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory $(ECO_DESIGN) $(GRADE_DESIGN) $(MASK_DESIGN) $(POWER_DESIGN)
+	@$(foreach branch,$(CI_BRANCHES),( passed=0; failed=0; \
+	    for step in $(CI_STEPS_$(branch)); do \
+	        start=$$(date +%s); \
+	        echo "ci: $$step"; \
+	        if $(MAKE) --no-print-directory $$step THREADS=$(CI_BRANCH_THREADS); then \
+	            passed=$$((passed + 1)); verdict=passed; \
+	        else \
+	            failed=$$((failed + 1)); verdict=FAILED; \
+	        fi; \
+	        echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	    done > $(CI_LOGS)/$(branch).log 2>&1; \
+	    echo "$$passed $$failed" > $(CI_LOGS)/$(branch).count; \
+	    echo "ci: branch $(branch) ended at $$(date +%H:%M:%S): $$passed passed, $$failed failed" ) & ) wait
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
-	    fi; \
+	for branch in $(CI_BRANCHES); do \
+	    echo "ci: branch $$branch"; \
+	    cat $(CI_LOGS)/$$branch.log; \
+	    branch_passed=0; branch_failed=1; \
+	    read branch_passed branch_failed < $(CI_LOGS)/$$branch.count; \
+	    passed=$$((passed + branch_passed)); failed=$$((failed + branch_failed)); \
 	done; \
+	grep -h '^ci: .* \(passed\|FAILED\) in [0-9]* s$$' $(CI_LOGS)/*.log; \
+	if [ $$((passed + failed)) -ne $(words $(CI_STEPS)) ]; then \
+	    echo "ci: $$((passed + failed)) verdicts for $(words $(CI_STEPS)) steps"; failed=$$((failed + 1)); \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
