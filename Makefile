@@ -61,6 +61,7 @@ include grade/grade.mk
 include mask/spares.mk
 include mask/mask.mk
 include power/power.mk
+include power/readout.mk
 include row/row.mk
 -include checks/row_checks.mk
 include checks/assertion_cases.mk
@@ -168,7 +169,8 @@ CI_STEPS_base := model-test ci-function ci-flow ci-equivalence ci-early ci-check
 CI_STEPS_grade := grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
   mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check
 CI_STEPS_rest := row-ci-function assertion-cases row-random-start-case power-ci-function power-assertion-case \
-  power-ci-early power-four-state-pins power-four-state-pins-case power-four-state-write-case
+  power-ci-early power-four-state-pins power-four-state-pins-case power-four-state-write-case power-readout-bench \
+  power-readout-case
 CI_BRANCHES := base grade rest
 CI_STEPS = $(foreach branch,$(CI_BRANCHES),$(CI_STEPS_$(branch)))
 CI_BRANCH_THREADS ?= 5

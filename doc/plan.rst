@@ -1169,6 +1169,105 @@ cycle at 1.4 uW each, and the multipliers, whose inputs change in every cycle.
 A further cut needs a change to the MAC lanes' or scoring lanes' product stage,
 the two stages that set the clock, and is not part of 1.2.
 
+Readout-like workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The locked workload draws its matrices, weights and integrals over their whole
+ranges and drives random data on the stream between beats, so its data
+activity is close to the worst case. To see what the block draws in a readout,
+the readout testbench (``power/readout/readout_tb.sv``) feeds it data of the
+kind that a feedline gives. It reuses the locked bench's reference model,
+stimulus and ring-frame packages, checks every decision word, ``dec_final``
+and the final-word latency against the model and the status registers after
+the run, and runs unchanged on the copies of 1.1 and 1.2. Its power is a study, to which no goal
+or limit applies.
+
+Each window prepares every tone in state 0 or 1 with equal odds, drawn once for
+the window. A stride's integrals are the prepared state points as the
+feedline's crosstalk mixes them, with Gaussian noise added, rounded and clipped
+to signed 16 bits. The matrix undoes the crosstalk, so the corrected quadratures
+scatter about the state points. Every figure below is assumed. None is taken
+from a published measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - State 0 of tone t
+     - Amplitude 10,000 counts at 20 + 45t degrees
+   * - State 1 of tone t
+     - Amplitude 8,000 counts, 40 degrees beyond state 0
+   * - Separation of the two state points
+     - 6,437 counts
+   * - Noise
+     - Independent on every quadrature of every stride, sigma 4,291 counts
+   * - Separation to noise
+     - 1.5 for one stride, 6.0 for a window of 16 strides
+   * - Matrix diagonal
+     - 1024 (1 + g), g uniform within 2%, so 1,004 to 1,044
+   * - Matrix terms on the neighbouring tones' four quadratures
+     - Magnitude uniform from 1% to 4% of 1024 (10 to 41), either sign
+   * - Other matrix terms
+     - 0, the tone's own other quadrature included
+   * - Matrices
+     - One matrix for all 16 strides
+   * - Integral means
+     - Solved so that the matrix gives the state points exactly
+   * - Windows
+     - 16 back-to-back windows of 16 strides (index 0 to 15, TLAST on 15), one
+       beat every 32 cycles, 256 strides
+   * - Stream between beats
+     - ``s_axis_tvalid`` low, data, index and TLAST held
+   * - Ring during the workload
+     - Idle words of 0
+   * - Random numbers
+     - The bench's own generator (splitmix64), seed 1 unless ``+seed=N`` is
+       given, so the data do not follow the simulator's seed
+
+The weights and biases of stride n score each hypothesis by its log-likelihood
+for the running sums of strides 0 to n, at 64 score units to a nat. With the
+same noise on every quadrature this is linear in the sums. Let mu be the state
+point that hypothesis h sets for the quadrature of operand k, and sigma the
+noise. Then:
+
+- Weight k is 64 x 1024 x mu / sigma^2, rounded, and lies within 33. Operands
+  that repeat an entry at a band edge have no state point and get weight 0.
+- The bias is 0.5 x (sum of the six weights) - 64 x (n + 1) x (sum of mu^2) /
+  (2 sigma^2), rounded. It lies from -578 to -192 at stride 0 and from -8,398
+  to -3,529 at stride 15. The first term adds half an operand step, since an
+  operand is the running sum shifted right by 10 and so rounded down.
+
+A tone's confidence is then 64 times the log-likelihood ratio of its decision,
+and saturates at 255, about 4 nats. With the separation to noise above, the
+assignment fidelity expected of an ideal discriminant is as follows. The bench
+prints the fidelity that it sees after each stride count, as information.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Strides summed
+     - Expected assignment fidelity
+   * - 1
+     - 77.3%
+   * - 4
+     - 93.3%
+   * - 8
+     - 98.3%
+   * - 16
+     - 99.87%
+
+``make power-readout-bench`` runs the bench on the RTL of both copies, and
+``make power-readout-case`` shows that it fails when the model is given one
+integral that the block does not get. ``make power-readout-study`` runs the
+sign-off's power check of both routed layouts under this workload side by side,
+with ``power/readout/study_1_1.toml`` and ``study_1_2.toml``, and groups each
+instance table by unit. Set ``BUILD`` to read a release's build. ``make
+power-readout-toggles`` gives the toggle rates per cycle of the stream inputs
+and the lanes' registers under both workloads.
+
 Clocks
 ------
 
