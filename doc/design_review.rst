@@ -530,9 +530,10 @@ stated outcome, and low when it breaks a rule in a corner case.
        the six macros' pins watched (the clock pin, ``ce_in`` and ``we_in`` in
        every cycle after the reset, ``addr_in`` while ``ce_in`` is 1 and
        ``wd_in`` while a write is enabled, since a read ignores it), and its
-       case, which fails on a chip enable forced unknown. The run's 799
-       enabled cycles are all reads, so the write-data watch is not
-       exercised there
+       case, which fails on a chip enable forced unknown. The run writes one
+       row into each of the six macros after the reset, fails if a macro
+       sees no enabled write, and ``make power-four-state-write-case`` fails
+       on write data forced unknown during a write (run 42)
    * - P4. CI time
      - CI took 27 minutes in run 38, against an aim of 20, and a new level
        built like the grade would add a synthesis, a placement, an
@@ -540,5 +541,6 @@ stated outcome, and low when it breaks a rule in a corner case.
      - medium
      - CI runs 1.2's function checks, its planted assertion error and an
        ``--early`` run on its synthesized netlist. Its flow through placement
-       runs in ``make signoff``.
+       runs in ``make signoff``. CI's steps run in three branches side by
+       side, each step timed.
      - ``.ci/run`` on a fresh clone, timed

@@ -317,6 +317,68 @@ lanes, and the scoring lanes' weights change less often than fully random
 weights would. The SRAM power is what their typical views and the stated 4 mW
 for each 256x128 and 2.5 mW for each 256x64 give, so the totals are estimates.
 
+The bench also drives new random data on the stream in every cycle between
+beats, with ``s_axis_tvalid`` low. The power check's activity file of the
+1.1 and 1.2 layouts (run 42, ``make power-readout-toggles``) gives these mean
+toggle rates per ``clk`` cycle. The check's report gives no toggle rate, so they
+are counted from that file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Pins
+     - Locked workload
+     - Readout-like workload
+   * - ``s_axis_tdata``
+     - 0.494
+     - 0.014
+   * - MAC lane sample registers
+     - 0.246
+     - 0.255
+   * - MAC lane coefficient registers
+     - 0.495
+     - 0.256
+   * - MAC lane half products
+     - 0.477
+     - 0.251
+   * - MAC lane row sums
+     - 0.207
+     - 0.069
+
+For a readout of the kind that a feedline gives, the plan's readout-like
+workload (section Power recovery, Readout-like workload) drives a crosstalk
+matrix near the identity and integrals clustered about each tone's two state
+points. Its figures are an analysis, to which no limit or goal applies, and
+every magnitude in its data model is assumed. Under it the block draws about
+3 mW less in the standard cells than at the locked workload. The locked
+columns come from runs 39 and 41 and the readout-like ones from run 42.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Power, TT (estimate)
+     - 1.1, locked
+     - 1.1, readout-like
+     - 1.2, locked
+     - 1.2, readout-like
+   * - Standard cells
+     - 13.56 mW
+     - 10.55 mW
+     - 12.78 mW
+     - 10.32 mW
+   * - SRAM macros
+     - 38.30 mW
+     - 38.30 mW
+     - 38.31 mW
+     - 38.31 mW
+   * - Total
+     - 51.86 mW
+     - 48.85 mW
+     - 51.09 mW
+     - 48.63 mW
+
 Hand-off views
 --------------
 
@@ -473,6 +535,13 @@ The figures come from the power check of each level at the locked workload
 gates no macro clock, so its macros draw what 1.1's draw. 1.2 misses its goal
 of 12.2 mW in the cells and is not signed off (see the Release notes, section
 Release 1.2).
+
+Under the readout-like workload given under Power, 1.2 saves 0.23 mW in the
+cells against 1.1, not 0.78 mW (run 42). Its clock tree, sample gate and
+address gates save as much as at the locked workload, but its shared row
+adder switches its start operand between the lane's two row sums in every
+cycle, while 1.1's adders hold their sums when the product is zero, as most
+products of a near-identity matrix are.
 
 Release 2.0, the 1.25 GHz grade
 -------------------------------

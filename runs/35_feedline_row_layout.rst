@@ -107,6 +107,6 @@ hold no assertions. A bench that drops both resets before the first edge
 did not help, as the synchronizer asserts its output only through its clocked
 stage. The cure is a reset-seen guard on these assertions, as
 ``lanes_in_step`` has, which changes the slices' RTL; release 2.2 leaves the
-slices as they are, so the item stays failed (see the README).
+slices as they are, so the item stays failed (see the release notes, Release 2.2).
 
 Not checked in this run: the row's own checks, which run 36 gives.
