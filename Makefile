@@ -65,6 +65,7 @@ include power/readout.mk
 include row/row.mk
 -include checks/row_checks.mk
 include checks/assertion_cases.mk
+include tests/review/review.mk
 
 # The placement stage writes its DEF and netlist beside its database
 $(PLACED_DEF) $(PLACED_NETLIST): $(BLOCK)/3_place.odb ;
@@ -167,7 +168,7 @@ ci-check: layout-check layout-check-case
 CI_STEPS_base := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
   twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case
 CI_STEPS_grade := grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
-  mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check
+  mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check review-tests review-mutant-cases
 CI_STEPS_rest := row-ci-function assertion-cases row-random-start-case power-ci-function power-assertion-case \
   power-ci-early power-four-state-pins power-four-state-pins-case power-four-state-write-case power-readout-bench \
   power-readout-case
