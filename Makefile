@@ -66,6 +66,7 @@ include row/row.mk
 -include checks/row_checks.mk
 include checks/assertion_cases.mk
 include tests/review/review.mk
+include checks/proofs.mk
 
 # The placement stage writes its DEF and netlist beside its database
 $(PLACED_DEF) $(PLACED_NETLIST): $(BLOCK)/3_place.odb ;
@@ -164,7 +165,8 @@ ci-early: $(PLACED_DEF)
 
 ci-check: layout-check layout-check-case
 
-# CI steps in three branches that share no build folder, run side by side, each step in turn within its branch
+# CI steps in four branches that share no build folder, run side by side, each step in turn within its branch.
+# The proofs branch runs one thread at a time for most of its length.
 CI_STEPS_base := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
   twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case
 CI_STEPS_grade := grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
@@ -172,7 +174,8 @@ CI_STEPS_grade := grade-function grade-holdoff-case grade-ci-flow grade-ci-equiv
 CI_STEPS_rest := row-ci-function assertion-cases row-random-start-case power-ci-function power-assertion-case \
   power-ci-early power-four-state-pins power-four-state-pins-case power-four-state-write-case power-readout-bench \
   power-readout-case
-CI_BRANCHES := base grade rest
+CI_STEPS_proofs := mutant-proofs mutant-proofs-case mutant-tests mutant-tests-case
+CI_BRANCHES := base grade rest proofs
 CI_STEPS = $(foreach branch,$(CI_BRANCHES),$(CI_STEPS_$(branch)))
 CI_BRANCH_THREADS ?= 5
 CI_LOGS := $(BUILD)/ci_logs

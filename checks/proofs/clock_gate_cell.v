@@ -1,0 +1,10 @@
+// Clock gate cell for the proofs
+
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+endmodule
