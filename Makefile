@@ -166,16 +166,17 @@ ci-early: $(PLACED_DEF)
 ci-check: layout-check layout-check-case
 
 # CI steps in four branches that share no build folder, run side by side, each step in turn within its branch.
-# The proofs branch runs one thread at a time for most of its length.
+# The row's random starts take half of CI's time alone, so 1.2's steps run after the proofs, which use one
+# thread at a time.
 CI_STEPS_base := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
   twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case
 CI_STEPS_grade := grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
   mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check review-tests review-mutant-cases
-CI_STEPS_rest := row-ci-function assertion-cases row-random-start-case power-ci-function power-assertion-case \
-  power-ci-early power-four-state-pins power-four-state-pins-case power-four-state-write-case power-readout-bench \
-  power-readout-case
-CI_STEPS_proofs := mutant-proofs mutant-proofs-case mutant-tests mutant-tests-case
-CI_BRANCHES := base grade rest proofs
+CI_STEPS_row := row-ci-function assertion-cases row-random-start-case
+CI_STEPS_proofs := mutant-proofs mutant-proofs-case mutant-tests mutant-tests-case power-ci-function \
+  power-assertion-case power-ci-early power-four-state-pins power-four-state-pins-case power-four-state-write-case \
+  power-readout-bench power-readout-case
+CI_BRANCHES := base grade row proofs
 CI_STEPS = $(foreach branch,$(CI_BRANCHES),$(CI_STEPS_$(branch)))
 CI_BRANCH_THREADS ?= 5
 CI_LOGS := $(BUILD)/ci_logs
