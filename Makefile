@@ -166,8 +166,9 @@ ci-early: $(PLACED_DEF)
 ci-check: layout-check layout-check-case
 
 # CI steps in four branches that share no build folder, run side by side, each step in turn within its branch.
-# The row's random starts take half of CI's time alone, so 1.2's steps run after the proofs, which use one
-# thread at a time.
+# The row's random starts take half of CI's time alone, eight single-threaded runs of 15 to 23 minutes, so the
+# row's branch runs them all at once with eight threads, the base and grade branches take four, and 1.2's steps
+# run after the proofs, which use one thread at a time.
 CI_STEPS_base := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
   twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case
 CI_STEPS_grade := grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
@@ -178,7 +179,8 @@ CI_STEPS_proofs := mutant-proofs mutant-proofs-case mutant-tests mutant-tests-ca
   power-readout-bench power-readout-case
 CI_BRANCHES := base grade row proofs
 CI_STEPS = $(foreach branch,$(CI_BRANCHES),$(CI_STEPS_$(branch)))
-CI_BRANCH_THREADS ?= 5
+CI_BRANCH_THREADS ?= 4
+CI_THREADS_row := 8
 CI_LOGS := $(BUILD)/ci_logs
 
 # Make the patched copies first, since several branches read them. Each branch's output goes to its own log,
@@ -191,7 +193,7 @@ ci:
 	    for step in $(CI_STEPS_$(branch)); do \
 	        start=$$(date +%s); \
 	        echo "ci: $$step"; \
-	        if $(MAKE) --no-print-directory $$step THREADS=$(CI_BRANCH_THREADS); then \
+	        if $(MAKE) --no-print-directory $$step THREADS=$(or $(CI_THREADS_$(branch)),$(CI_BRANCH_THREADS)); then \
 	            passed=$$((passed + 1)); verdict=passed; \
 	        else \
 	            failed=$$((failed + 1)); verdict=FAILED; \
