@@ -541,6 +541,7 @@ stated outcome, and low when it breaks a rule in a corner case.
      - medium
      - CI runs 1.2's function checks, its planted assertion error and an
        ``--early`` run on its synthesized netlist. Its flow through placement
-       runs in ``make signoff``. CI's steps run in three branches side by
-       side, each step timed.
+       runs in ``make signoff``. CI's steps run in four branches side by
+       side, each step timed; CI took 30 minutes in run 42, still above the
+       aim.
      - ``.ci/run`` on a fresh clone, timed

@@ -23,7 +23,72 @@ Release 1.2.1
 -------------
 
 Release 1.2.1 changes the hand-off documents and adds analyses and checks. It
-changes no limit, netlist, layout or view.
+changes no limit, RTL, netlist, layout, view or flow and sign-off configuration
+of any level; the Makefile gains only the new check targets and CI's branches.
+``make signoff`` was therefore not run again, and every figure of a level keeps
+naming runs 38 to 41. The analyses and checks are in run 42, in the run record
+Release 1.2.1 analyses and checks.
+
+- The README is cut to the hand-off: the design, 1.1's routed layout, the
+  level that each slot takes, 1.1's and 2.1's targets against their results,
+  every level's verdict, the open items and how to build. Every release's
+  notes moved here; a comparison of the old README's numbers and commits with
+  the new README and these notes found none missing and one error, 1.1's SLVT
+  share in 1.2's table, now 2.7% as run 41's check gives it. The integration
+  notes gain a table of the level that each slot takes.
+- The power figures state their activity basis in the README and the
+  integration notes, with the mean toggle rates from the power check's
+  activity file, since its report gives none: 0.49 a cycle on the stream's
+  data lines and 0.50 on the MAC lanes' coefficient registers (run 42).
+- A readout-like workload, an analysis and not a goal, has a testbench of its
+  own and a data model in the block plan, section Readout-like workload, whose
+  magnitudes are all assumed. The power check on the routed layouts gives 1.1
+  48.85 mW, 10.55 mW of it in the cells, and 1.2 48.63 mW, 10.32 mW in the
+  cells (run 42). 1.2's saving shrinks from 0.78 mW to 0.23 mW, because the
+  shared row adder's start operand alternates between two row sums in every
+  cycle whatever the data, while 1.1's adders idle on a near-identity matrix;
+  the clock tree and the gates save the same in both workloads.
+- Of the survivors taken as equivalent by reasoning, 1.2's ``read_enable``
+  stuck at 1 in the weight memory's ``macro_enable`` is proved equivalent
+  where the block reads the weight memory, for the four macros together and
+  each alone, on a lemma about the score sequencer's read order that is proved
+  on the design (``make mutant-proofs``, 6 of 6 proved in 6 min 22 s). 1.1's
+  two W0 write enables stuck at 1 in the decode of entries 8 and 9 are not
+  equivalent: they change an entry when a core reset meets the write-back, and
+  a file clear testbench kills both (``make mutant-tests-case``). Each proof
+  script fails on a mutant that is not equivalent (``make
+  mutant-proofs-case``). The ring agent's ``reset_history[1]`` survivor is
+  shown not to be equivalent at ``ring_out`` by an abandon testbench, but both
+  timings meet the interface, so it stays listed and not killed.
+- A review draw of the mutant check with seeds 1 to 4 on 1.1 left 13 further
+  survivors. A review testbench of seven runs kills 8 of them, and 5 are taken
+  as equivalent by reasoning.
+- 1.2's four-state run now writes one ring row into each of the six macros,
+  so its watch of the write data sees enabled writes, and a failing case with
+  the write data forced unknown during a write fails.
+- CI runs in four branches side by side, with the proofs and 1.2's steps in a
+  branch of their own and the row's eight random starts at once. On a fresh
+  clone of ``4138801`` with an empty home it passed 41 steps of 41 in 1,827 s
+  (30 min 27 s), run alone on this release's machine, on which every step took
+  about twice as long as in the earlier CI runs and the row's random starts
+  four to five times as long as in run 37 (run 42).
+
+Open in 1.2.1:
+
+- 1.2's power goal, as in release 1.2, and both row levels' 'tool:' rows,
+  tried again with the same 3,144 stream ports.
+- The ring agent's ``reset_history[1]`` mutant is not killed, since the
+  interface does not name the cycle in which a FETCH first reports an
+  abandoned request.
+- Five survivors of the review draws on 1.1 are taken as equivalent by
+  reasoning, one of them only at the specified 10:1 clock ratio; seeds 5 and up
+  were not drawn, and the review testbench runs on 1.1's copy only.
+- The weight memory proof covers the unit where the block reads it; that the
+  scoring lanes read the records only with ``score_valid`` is read from the RTL.
+  The SRAMs are a model that keeps one free row.
+- The readout-like figures rest on assumed magnitudes, one matrix for all
+  strides and no glitch power.
+- CI's time, 30 minutes, is above the aim of 20 minutes of review row P4.
 
 Release 1.2
 -----------
@@ -98,10 +163,11 @@ Open in 1.2:
 - The mutants caught are 28 of 30 against 1.1's 29 of 30 (20 of 20 in control
   logic). The new survivor sets ``read_enable`` in the weight memory's
   ``macro_enable`` to 1, which in 1.2 only adds idle reads of the address just
-  read, since that address is now held. It is taken as equivalent at the ports
-  by reasoning, not proof.
+  read, since that address is now held. It was taken as equivalent at the
+  ports by reasoning, not proof; release 1.2.1 proves it (run 42).
 - The four-state run's watch of the macros' write data is not exercised,
-  since its 799 enabled macro cycles are all reads.
+  since its 799 enabled macro cycles are all reads. Release 1.2.1 closes this
+  (run 42).
 - 1.2 is not laid out in the feedline row, which keeps 1.1 and 2.1.
 
 Targets and results of 1.2
@@ -392,9 +458,12 @@ From earlier releases:
 - Scan is checked by shift simulation only.
 - The SRAM figures rest on typical-only views.
 - No chip-level flow has read the hand-off views.
-- One mutant in the ring agent survives at the specified clocks.
+- One mutant in the ring agent survives at the specified clocks. Release 1.2.1
+  shows that it is not equivalent at ``ring_out`` and that the interface
+  allows its timing (run 42).
 - Two 1.1 mutants in the file's W0 decode are taken as equivalent by
-  reasoning, not proof.
+  reasoning, not proof. Release 1.2.1 kills both with a file clear testbench
+  (run 42).
 
 Targets and results of 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,7 +617,15 @@ row it runs the lock, design and bench checks of both levels
 1.2's copy (``make power-ci-function``), the planted error for its sample rule
 (``make power-assertion-case``), the four-state run that watches the six
 macros' pins with its failing case, and an early sign-off of its synthesized
-netlist (``make power-ci-early``).
+netlist (``make power-ci-early``). For release 1.2.1 it adds the four-state
+run's failing case with unknown write data, the readout-like bench with its
+failing case, the review testbench with its mutants, and the mutant proofs and
+testbenches with their failing cases.
+
+CI's steps run in four branches side by side, at ``CI_BRANCH_THREADS`` (5)
+threads each, with their logs in ``build/ci_logs/`` and each step's verdict and
+time: 1.0 and 1.1; the grade, the spare base and 2.1; the row; the proofs and
+1.2.
 
 Routing, the ECOs, sign-off, own checks, twelve slots and views of the grade,
 the spare base and 2.1 do not fit in CI's time and run from ``make signoff``.

@@ -432,6 +432,16 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      - 4,313
      - ``41_release_1_2.rst``
+   * - 42
+     - run 41's build; ``4138801``
+     - release 1.2.1: readout-like power study of 1.1 and 1.2 on run 41's layouts, mutant proofs and testbenches, review draws, four-state macro writes, CI in four branches; no ``make signoff``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``42_release_1_2_1.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
@@ -449,7 +459,8 @@ same figures as run 13), ``discriminator_1_1`` (1.1, run 21),
 ``discriminator_1250mhz`` (2.0, run 28), ``discriminator_1250mhz_spares`` (the
 spare base) and ``discriminator_2_1`` (2.1), both from run 33, and
 ``feedline_row`` and ``feedline_row_1250mhz`` (the row, run 38), and
-``discriminator_1_2`` (1.2, run 41). Each
+``discriminator_1_2`` (1.2, run 41). Release 1.2.1 made no ``--record`` run,
+so the file is unchanged by it. Each
 configuration's record check reads its own rows. ``discriminator_placed.png``
 and ``discriminator_routed.png`` show the 1.0 layout as placed and after the
 timing ECO (run 13). ``discriminator_1_1_placed.png`` marks the cells of the
