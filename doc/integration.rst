@@ -250,7 +250,10 @@ In ``shift``, hold ``scan_en`` and ``scan_mode`` at 1 and both resets high, and
 run both clocks at 100 MHz. Each ``scan_out`` is ANDed with ``scan_en``. It is
 0 in ``func``, and a joined chain passes nothing between slices in normal
 operation. Hold every ``scan_in`` at 0 in ``func``, as the block's constraints
-assume. With ``scan_mode`` at 1 the reset ports act directly on the logic.
+assume. With ``scan_mode`` at 1 a low reset port resets its domains at once,
+and with the port high a domain is out of reset only while its reset
+synchronizer's last flip-flop, which is on a chain, holds 1: load 1 there in a
+capture pattern that should run out of reset.
 Shifting leaves the SRAMs untouched. The Liberty times ``scan_in`` and
 ``scan_out`` against their chain's clock, so your timer checks each join in
 ``shift`` (see Hand-off views).
@@ -599,7 +602,9 @@ Using the mask:
   writes, in every release.
 - The mask is configuration, like the SRAM rows. A core reset alone or a ring
   reset alone keeps it, so you need not write it again after either. It is
-  cleared only while both resets are asserted together, as at power-up.
+  cleared only while both resets are asserted together, as at power-up. A
+  ring reset whose port rises at least three ``clk`` cycles before ``rst_n``
+  falls, or the reverse, keeps it; closer resets may clear it.
 - Write it between windows where you can. A write during traffic takes effect
   tone by tone: each word takes the old mask for its lower tones and the new
   mask for the rest, as the Readout discriminator interface gives under Tone
@@ -825,7 +830,9 @@ these steps for each slice:
 4. Check each FETCH reply. ``refused``, ``frame_error``, ``core_reset`` or
    ``abandoned`` mean that a request may not have taken effect. Send it
    again. A reply with ``return_valid`` = 1, ``pending`` = 0 and none of these
-   bits confirms the request.
+   bits confirms the request, unless a ring reset of the target or of a slice
+   before it came between the request and the reply. After such a reset, send
+   again every request that was not confirmed before it.
 5. When you have finished, read STATUS. If ``busy_write`` is 1, a write fell
    inside a window and that window's decisions may mix old and new contents.
    Clear the bit by writing 1 to it, and repeat the load before the next window.

@@ -187,12 +187,15 @@ Rate and latency
 ~~~~~~~~~~~~~~~~
 
 At L = 8 the block sustains one stride every 32 cycles, which is 32 ns at
-1.0 GHz and 25.6 ns at 1.25 GHz. When beats are at least 32 cycles apart no
-beat is ever dropped. Closer beats are taken while one of the two stride-buffer
-entries is free, and a beat that finds both full is dropped as an overrun. When
-beats are at least 32 cycles apart, the word with ``dec_final`` is sampled at
-most 88 rising edges after the edge that sampled the final beat, within 88 ns
-at 1.0 GHz and 70.4 ns at 1.25 GHz.
+1.0 GHz and 25.6 ns at 1.25 GHz. A stride starts at the edge that sampled its
+beat, or 32 edges after the previous stride started if that is later. When
+beats are at least 32 cycles apart no beat is ever dropped. Closer beats are
+taken while one of the two stride-buffer entries is free, and a beat that finds
+both full is dropped as an overrun. A stride's entry is free for a beat sampled
+36 edges after the stride started, and not for one sampled 35 edges after.
+Each decision word, the one with ``dec_final`` included, is sampled at most 88
+rising edges after its stride started, within 88 ns at 1.0 GHz and 70.4 ns at
+1.25 GHz.
 
 The block is busy from the first accepted beat of a window until its word with
 ``dec_final`` has been sent. STATUS shows this as ``busy``. Load the SRAMs and
@@ -547,6 +550,14 @@ A request is pending from the frame that starts it until its handshake has
 returned to idle, with both the request level and the acknowledge low. The ring
 side starts a request only from idle.
 
+Every request starts in one core cycle, E. Let R be the rising edge of
+``ring_clk`` at which the slice samples the request's check word at
+``ring_in``. E begins at the fourth rising edge of ``clk`` after R, counting
+from the first edge strictly after R. Because the request level crosses a
+two-flop synchronizer, E can begin one edge later, at the fifth, when the first
+``clk`` edge after R falls within the synchronizer's setup window. A simulation
+of the RTL always takes the fourth edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -554,18 +565,19 @@ side starts a request only from idle.
    * - Request
      - Execution in the core domain and return word
    * - WRITE_ROW
-     - The whole macro row is written in the first cycle in which the read
-       sequencer does not read that macro. Returns 0.
+     - The whole macro row is written in the first cycle from E in which the
+       read sequencer leaves that macro free. Returns 0.
    * - WRITE_ENTRY
-     - The entry is written through W1 in a cycle in which the write-back is
-       idle. Returns 0.
+     - The entry is written through W1 in the first cycle from E in which the
+       write-back is idle. Returns 0.
    * - READ_ENTRY
-     - The entry is read through R7. Returns the entry sign-extended to 30 bits.
+     - The entry is read through R7 in cycle E. Returns the entry
+       sign-extended to 30 bits.
    * - WRITE_REG
-     - The register is written as described under Control and status
-       registers. Returns 0.
+     - The register is written in cycle E as described under Control and
+       status registers. Returns 0.
    * - READ_REG
-     - Returns the register's value zero-extended to 30 bits.
+     - Returns the register's value in cycle E, zero-extended to 30 bits.
 
 Bridge clocks
 ~~~~~~~~~~~~~
@@ -655,10 +667,11 @@ return word bits [14:0] and slot 3 with return word bits [29:15], all with bit
 forward the frame unchanged except for its hop count.
 
 The target also checks the FETCH as it arrived. If the frame was good, the
-target clears the sticky status bits that the reply carries as 1. If it was
-not, the target writes the complement of the new check word, sets
-``frame_error`` and clears nothing. The wrong check word tells you to discard
-the reply.
+target clears the sticky status bits that the reply carries as 1, except a bit
+that an event set again after the status slot passed. If it was not, the
+target writes the complement of the new check word in bits [14:0], keeps bit 15
+at 1, sets ``frame_error`` and clears nothing. The wrong check word tells you
+to discard the reply.
 
 The return word is the word of the last request that completed. It is loaded
 only when a request completes and is 0 after a ring reset. The ring status word
@@ -673,8 +686,8 @@ in slot 1 has the following bits.
      - Meaning
    * - 0
      - ``return_valid``
-     - The last request completed and its return word is loaded. Cleared when
-       a new request starts.
+     - The last request completed, its handshake has closed and its return
+       word is loaded. Cleared when a new request starts.
    * - 1
      - ``pending``
      - A request is pending
@@ -759,12 +772,14 @@ bits ignore writes. Any write to DROPPED clears it. ``busy_write`` is set when
 the core starts to execute the write, if the block is busy in that cycle. When
 an event sets a sticky bit or counts a beat in the same cycle in which a write
 clears it, the event wins and is kept. The same holds for the sticky ring status
-bits and a FETCH that clears them.
+bits and a FETCH that clears them. A beat sampled at the ``clk`` edge that
+begins cycle n is counted, and sets its STATUS bit, in cycle n. A READ_REG in
+cycle n + 1 or later therefore shows it, and a clear in cycle n loses to it.
 
 Tone mask writes
 ~~~~~~~~~~~~~~~~
 
-A WRITE_REG to TONE_MASK is executed in one core cycle, E, and TONE_MASK holds
+A WRITE_REG to TONE_MASK is executed in cycle E (Requests), and TONE_MASK holds
 the new value from cycle E + 1. Each tone of a word takes the mask as it stands
 in the cycle in which its scoring completes. Tones complete in ascending order,
 tone 7 of a word two cycles before the word is sent, and tone 0 after tone 7 of
@@ -790,14 +805,9 @@ For the first word after a core reset, S' is the first cycle in which the
 core domain works again. A word whose previous word was sent in cycle E + 2 or
 later takes the new mask for every tone.
 
-At the ring ports, let R be the rising edge of ``ring_clk`` at which the slice
-samples the WRITE_REG's check word at ``ring_in``. E begins at the fourth
-rising edge of ``clk`` after R, counting from the first edge strictly after R.
-Because the request level crosses a two-flop synchronizer, E can begin one
-edge later, at the fifth, when the first ``clk`` edge after R falls within the
-synchronizer's setup window. Either mask may then apply to a tone whose mask is
-taken in cycle E + 1 of the earlier count. Outside that one-cycle window the
-table above is exact. A simulation of the RTL always takes the fourth edge.
+When E begins at the fifth ``clk`` edge after R (Requests), either mask may
+apply to a tone whose mask is taken in cycle E + 1 of the count from the
+fourth. Outside that one-cycle window the table above is exact.
 
 Requests that meet
 ------------------
@@ -839,8 +849,9 @@ Requests that meet
        TLAST, the youngest stride in the buffer is marked final, so the window
        still ends and the next one restarts.
    * - A beat between windows with stride index other than 0
-     - Discarded. ``window_discard`` is set and DROPPED counts it. A TLAST on
-       such a beat has no effect.
+     - Discarded, whether or not both entries are full. ``window_discard`` is
+       set and DROPPED counts it. ``overrun`` is not set. A TLAST on such a
+       beat has no effect.
    * - A beat between windows with stride index 0 that finds both entries full
      - Dropped as an overrun. It starts no window.
    * - Scoring of stride n and write-back of stride n + 1 on one entry
@@ -859,8 +870,8 @@ Requests that meet
    * - A sticky event and its clear in one cycle
      - The event wins.
    * - READ_REG while status events occur
-     - Returns the register's value in the cycle of the read. An event in that
-       cycle shows in the next read.
+     - Returns the register's value in cycle E. An event in that cycle shows
+       in the next read.
    * - WRITE_REG to TONE_MASK while words are in formation (2.1)
      - Each tone takes the old or the new mask as given under Tone mask
        writes. Within a word, the new mask never precedes the old one in tone
@@ -895,8 +906,10 @@ reset synchronously.
 A beat or ring word sampled before the domain works normally again is ignored.
 The same counts, on ``ring_clk``, give the interval in which the ring domain
 sees the core reset, and, on ``clk``, the interval in which the core-side
-acknowledge and return word are held by the ring reset. In ``scan_mode`` the
-reset ports act directly, without synchronizers.
+acknowledge and return word are held by the ring reset. In ``scan_mode`` each
+reset port is ANDed with its synchronizer's last flip-flop, which is on a scan
+chain: a low port resets the domain at once, and with the port high the domain
+is out of reset only while that flip-flop holds 1.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -954,8 +967,9 @@ alone, and in 2.1 TONE_MASK is also cleared to 0 in every ``clk`` cycle in
 which the core domain sees both resets asserted, that is while its own reset
 and the ring reset as synchronized into ``clk`` are both active. Holding
 ``rst_n`` and ``ring_rst_n`` low together for the eight ``ring_clk`` cycles
-that each reset needs gives several such cycles. A ring reset that ends before
-the core reset starts, or the reverse, clears nothing.
+that each reset needs gives several such cycles. A ring reset whose port rises
+at least three ``clk`` cycles before ``rst_n`` falls, or the reverse, clears
+nothing. Closer resets may clear the mask.
 
 Request in flight
 ~~~~~~~~~~~~~~~~~
@@ -974,8 +988,12 @@ request is one write in one cycle and reset assertion follows a clock edge.
      - Ring reset alone
    * - Waiting. The request level is high and the core has not copied the
        request.
-     - Not executed. The ring side abandons the request when it sees the core
-       reset and sets ``core_reset`` and ``abandoned``. After its reset the
+     - Not executed. The ring side abandons the request at the second
+       ``ring_clk`` edge after it first sees the core reset, the fifth after
+       ``rst_n`` falls, so that an acknowledge that the core raised just
+       before its reset arrives first. It sets ``core_reset`` and
+       ``abandoned`` at that edge, and a FETCH whose status slot passes after
+       it reports them. After its reset the
        core takes a new request only after it has seen the request level low
        and its hold-off (Bridge clocks) has ended.
      - The request level falls. If the core had already seen the level, it
@@ -985,7 +1003,7 @@ request is one write in one cycle and reset assertion follows a clock edge.
    * - Executing. The core has copied the request and not finished it.
      - The core abandons it, and its write has either been done whole or not
        at all. The ring side abandons it and sets ``core_reset`` and
-       ``abandoned``.
+       ``abandoned`` at the same edge as in Waiting.
      - The core executes it to completion. The return word is discarded.
    * - Returning. The core has finished and raised acknowledge, and the ring
        side has not loaded the return word.
@@ -995,7 +1013,8 @@ request is one write in one cycle and reset assertion follows a clock edge.
        are cleared, and no return word is loaded.
    * - Closing. The ring side has loaded the return word and the acknowledge
        is still high.
-     - The request is complete and ``return_valid`` stays 1.
+     - The request is complete, and ``return_valid`` reads 1 once the
+       handshake has closed.
      - The request is complete, but the return word and ``return_valid`` are
        cleared.
 

@@ -517,7 +517,8 @@ Stride buffer release
 ~~~~~~~~~~~~~~~~~~~~~
 
 The stride buffer frees a stride's entry at cycle 35, as in 1.1, which is
-28.0 ns at 0.8 ns. The locked testbench's overrun run sends a final beat 30 to
+28.0 ns at 0.8 ns: a beat sampled 36 edges after the stride started finds the
+entry free, and one sampled 35 edges after does not. The locked testbench's overrun run sends a final beat 30 to
 37 cycles after the first beat of a burst, and some of those beats must be
 dropped and some taken. The release may therefore move by at most one cycle,
 and any cycle added between the matrix read and the MAC lanes counts. The grade
@@ -1302,7 +1303,10 @@ the whole reset tree is timed as ordinary logic and no address or write enable
 of an SRAM can change on both sides of one edge. All other registers use their
 synchronized reset synchronously, which allows a scan flip-flop for each of them
 (ASAP7 has no scan flip-flop with an asynchronous reset). In ``scan_mode`` the
-synchronizer passes the port straight through and the tester controls reset.
+synchronizer's output is the port ANDed with its last flip-flop, which full scan
+puts on a chain: a low port resets the domain at once, and with the port high
+the domain leaves reset only while that flip-flop holds 1, as the loaded pattern
+sets it.
 
 There are four synchronized resets:
 
