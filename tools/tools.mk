@@ -101,3 +101,14 @@ define synthesize_row
 	    -o $(1)/feedline_row.v $(2) > $(1)/synthesis.log 2>&1 || { tail -20 $(1)/synthesis.log; exit 1; }
 	@grep -h "FLOW-040" $(1)/synthesis.log
 endef
+
+# Feedline row synthesis with the slices as black boxes, from their RTL's ports, for the early sign-off that
+# CI runs before any slice has views: $(call synthesize_row_boxed,FOLDER,SOURCES)
+define synthesize_row_boxed
+	@echo "synthesis: feedline_row into $(1), the slices as black boxes"
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@$(SYNTHESIS) --top feedline_row $(addprefix --lib ,$(SLOW_LIBS)) --blackbox discriminator --threads $(THREADS) \
+	    --same-polarity -o $(1)/feedline_row.v $(2) > $(1)/synthesis.log 2>&1 || { tail -20 $(1)/synthesis.log; exit 1; }
+	@grep -h "FLOW-040" $(1)/synthesis.log
+endef
