@@ -170,10 +170,11 @@ ci-check: layout-check layout-check-case
 # row's branch runs them all at once with eight threads, the base and grade branches take four, and 1.2's steps
 # run after the proofs, which use one thread at a time.
 CI_STEPS_base := model-test ci-function ci-flow ci-equivalence ci-early ci-check ci-own-checks checks-faults \
-  twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case
+  twelve-slots twelve-slots-case eco-model-test eco-function eco-assertion-case eco-ci-early
 CI_STEPS_grade := grade-function grade-holdoff-case grade-ci-flow grade-ci-equivalence grade-ci-early grade-ci-check \
-  mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check review-tests review-mutant-cases
-CI_STEPS_row := row-ci-function assertion-cases row-random-start-case
+  mask-function mask-bench-case mask-four-state-case spares-ci-flow spares-ci-check spares-ci-early mask-ci-early \
+  review-tests review-mutant-cases
+CI_STEPS_row := row-ci-function row-ci-early assertion-cases row-random-start-case
 CI_STEPS_proofs := mutant-proofs mutant-proofs-case mutant-tests mutant-tests-case power-ci-function \
   power-assertion-case power-ci-early power-four-state-pins power-four-state-pins-case power-four-state-write-case \
   power-readout-bench power-readout-case

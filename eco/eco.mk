@@ -149,6 +149,11 @@ endef
 eco-views-same-case:
 	$(call views_same_case,$(ECO_BLOCK))
 
+# Constraints of 1.1 on its synthesized netlist, since CI does not lay out the ECO
+.PHONY: eco-ci-early
+eco-ci-early: $(ECO_SYNTH_NETLIST)
+	$(ECO_SIGNOFF) --early $(ECO_SYNTH_NETLIST) --out $(ECO_BLOCK)/signoff/ci_early
+
 # Add SIGNOFF_FLAGS=--record to renew the 1.1 rows of runs/signoff.csv
 eco-signoff: $(ECO_SYNTH_NETLIST) $(ECO_BLOCK)/8_eco.def $(ECO_BLOCK)/8_eco.gds
 	@status=0; \

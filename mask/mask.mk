@@ -32,6 +32,12 @@ mask-synth: $(MASK_DESIGN)
 	@$(MAKE) --no-print-directory synth BLOCK=$(MASK_BLOCK) RTL_FILES="$(MASK_RTL_FILES)" FUNC_SDC=$(GRADE_SDC) \
 	  SYNTH_LIKE=$(MASK_LIKE) SYNTH_LIKE_NETLIST=$(SPARES_BLOCK)/1_synth/$(DESIGN).v
 
+# Constraints of 2.1 on its synthesized netlist, since CI does not lay out the ECO
+.PHONY: mask-ci-early
+mask-ci-early: $(MASK_DESIGN)
+	@$(MAKE) --no-print-directory mask-synth
+	$(MASK_SIGNOFF) --early $(MASK_SYNTH_NETLIST) --out $(MASK_BLOCK)/signoff/ci_early
+
 # The locked bench and the mask's own bench, with mutants and coverage on 2.1's RTL
 mask-function: $(MASK_DESIGN)
 	$(MASK_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(MASK_BLOCK)/signoff/function

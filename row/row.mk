@@ -147,6 +147,16 @@ row-function: row-designs
 row-early: $(ROW_BLOCK)/3_place.def row-designs
 	signoff run $(ROW_CONFIG_2_1) -j $(THREADS) --early $< --out $(ROW_BLOCK)/signoff/early
 
+# Constraints of both levels on a netlist of the row's RTL with the slices as black boxes, for CI, which
+# builds no slice views. Each level's netlist takes the ports from its own release's slice RTL.
+ROW_CI_SYNTH := $(ROW_BLOCK)/ci_synth
+.PHONY: row-ci-early
+row-ci-early: row-designs
+	$(call synthesize_row_boxed,$(ROW_CI_SYNTH)_1_1,$(ECO_COPY)/rtl/discriminator_pkg.sv $(ECO_COPY)/rtl/discriminator.sv row/rtl/feedline_row.sv)
+	$(call synthesize_row_boxed,$(ROW_CI_SYNTH)_2_1,$(MASK_COPY)/rtl/discriminator_pkg.sv $(MASK_COPY)/rtl/discriminator.sv row/rtl/feedline_row.sv)
+	signoff run $(ROW_CONFIG_1_1) -j $(THREADS) --early $(ROW_CI_SYNTH)_1_1/$(ROW).v --out $(ROW_BLOCK)/signoff/ci_early_1_1
+	signoff run $(ROW_CONFIG_2_1) -j $(THREADS) --early $(ROW_CI_SYNTH)_2_1/$(ROW).v --out $(ROW_BLOCK)/signoff/ci_early_2_1
+
 # Pictures of the routed row whole and of slice 2's channel with its decision wires and the hops beside it
 ROW_PICTURE := runs/feedline_row_routed.png
 ROW_CHANNEL_PICTURE := runs/feedline_row_channel.png
