@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 56000                        # twice the grade's estimate of 28,000 placed cells: 1.1's 26,700 and its pipeline registers
 
 [limits]
-ir_drop_pct = 3.0                    # static drop per rail
+ir_drop_pct = 1.5                    # static drop per rail, the block's half of the 3%; the levels above share the other half
 
 [routing]
 top_layer = "M7"                     # signals on M1 to M7

@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 53000                        # twice the 26,500 placed cells of the frozen RTL at eight MAC lanes
 
 [limits]
-ir_drop_pct = 3.0                    # static drop per rail
+ir_drop_pct = 1.5                    # static drop per rail, the block's half of the 3%; the levels above share the other half
 
 [routing]
 top_layer = "M7"                     # signals on M1 to M7
