@@ -1,6 +1,7 @@
 # Hand-off views
 
-# Views of the layout that sign-off reads, or of another stage with VIEWS_STAGE=6_final
+# Views of the layout that sign-off reads. The views carry the sign-off's parasitics of that layout, so a
+# level whose signed layout has another name gives it as VIEWS_STAGE.
 VIEWS_STAGE ?= $(basename $(notdir $(SIGNED_DEF)))
 STAGE_FILES := $(addprefix $(BLOCK)/$(VIEWS_STAGE),.odb .def .gds .v)
 HANDOFF := $(BLOCK)/handoff
@@ -80,9 +81,10 @@ $(VIEW_LEF): $(call stamp,views_abstract)
 	@echo "views: abstract of $(VIEWS_STAGE)"
 	@$(call run_views,$(PNR_BATCH),,views_abstract,views_abstract)
 
-# Parasitics and timing model of each corner, each in a session with that corner alone. The functional
-# constraints hold the scan inputs and gate scan_out, so a second session times the shift mode on the same
-# parasitics, and its models give the scan ports' pins.
+# Parasitics and timing model of each corner, each in a session with that corner alone: the sign-off's
+# parasitics as they are, and the model written from them. The functional constraints hold the scan inputs
+# and gate scan_out, so a second session times the shift mode on the same parasitics, and its models give
+# the scan ports' pins.
 $(call stamp,views_corner): $(STAGE_FILES)
 $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(call stamp,views_corner)
 	@echo "views: $* corner of $(VIEWS_STAGE)"
@@ -91,7 +93,7 @@ $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(call stamp,views_corne
 	@python3 $(FLOW_DIR)/lib/views_merge.py $(VIEWS_DIR)/$(DESIGN)_$*_func.lib $(HANDOFF)/$(DESIGN)_$*.lib \
 	  --take $(VIEWS_DIR)/$(DESIGN)_$*_shift.lib scan_in scan_out --take $(VIEWS_DIR)/$(DESIGN)_$*_scan_enable.lib scan_en
 
-# Constraints of each mode, resolved into one file on the extracted layout. OpenROAD reads the layout
+# Constraints of each mode, resolved into one file on the layout with its parasitics. OpenROAD reads the layout
 # from its DEF, since it can't read the layout program's database.
 $(call stamp,views_constraints): $(STAGE_FILES) $(VIEW_SPEFS)
 $(HANDOFF)/$(DESIGN)_%.sdc: $(call stamp,views_constraints)
