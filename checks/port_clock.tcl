@@ -1,4 +1,6 @@
-# Clock arrival at the port registers
+# Clock arrival at the port registers: the clock tree, and each clock's insertion delay at the port
+# registers at SS and FF. The spread from the mean is printed as a report only; sign-off's clocks check
+# judges the port registers' spread against its limit.
 
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 source checks/pending.tcl
