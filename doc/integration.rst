@@ -287,9 +287,9 @@ to the pins within your share of the limit.
 The IR-drop limit is shared between the levels, because their drops add. The
 block keeps its static drop, from its M9 pins to its cells, within half of the
 3% limit, 1.5% (10.5 mV) on each rail, and leaves the other half to your grid up
-to those pins. Sign-off feeds the block at every one of its M9 pins and measures
-0.71% on ``VDD`` and 0.63% on ``VSS`` at the workload (run 13 in the run
-records).
+to those pins. Sign-off feeds the block at every one of its M9 pins and judges
+its drop against 1.5%: 1.1 reads 0.71% on ``VDD`` and 0.63% on ``VSS``, and 2.1
+0.89% and 0.79%, at the workload (run 43 in the run records).
 
 .. list-table::
    :header-rows: 1
@@ -407,8 +407,9 @@ Hand-off views
        the ECO
    * - SPEF
      - ``discriminator_SS.spef``, ``discriminator_TT.spef`` and
-       ``discriminator_FF.spef``. The kit has one set of extraction rules, so
-       the three hold the same values.
+       ``discriminator_FF.spef``, the sign-off's parasitics of the signed-off
+       layout. The kit has one set of extraction rules, so the three hold the
+       same values.
    * - SDC
      - ``discriminator_func.sdc`` and ``discriminator_shift.sdc``, one
        resolved constraint set for each mode
@@ -436,27 +437,17 @@ placer or a check that reads a rectilinear outline.
 The SRAM macros have typical-only timing views, which the block derates by 10%.
 Liberty arcs that pass an SRAM therefore rest on an estimate.
 
-The views' SPEF and Liberty arcs come from the layout program's own
-extraction of the routed database, with the kit's rules, in each corner's own
-session. Sign-off extracts its own copy of the layout, read back from the DEF
-and the GDS, and times each corner in a session of its own. On the 1.0 layout the SS
-view's session reads +24.4 ps of setup and the FF view's session +7.0 ps of
-hold, where sign-off reads +35.3 ps and +8.2 ps. The view sessions also time
-themselves on the sign-off's parasitics and print both figures. On those
-parasitics the SS session reads +34.8 ps of setup, so the setup difference lies
-in the extraction. The FF session reads about +7.2 ps of hold on them, so about
-1 ps of the hold difference lies in the session itself, whose constraints leave
-out the ports' driving cells so that the models do not count them. That part
-was not traced further. Both differences make the views the more pessimistic,
-so chip timing on them is safe, and you should not expect the sign-off's slack
-from them (run 21 in the run records gives the figures of both releases).
-
-The minimum period on each clock pin is the exception. It is set from the
-same session timed on the sign-off's parasitics, because the views'
-extraction reads the register paths about 25 ps slower at SS. For 2.1 the
-model writer gave ``clk`` 805.3 ps at SS, more than the 0.8 ns period at which
-the slice signs off, and a level above would have failed the slice on it. The
-Liberty now gives 780.4 ps.
+The views' SPEF files are the parasitics that sign-off extracted from the
+signed-off layout and timed, handed off as they are, and every Liberty arc is
+written from them, each corner in a session of its own. No value is edited
+after the model writer. The sessions leave out the ports' driving cells, so
+that the models do not count them, and read within 0.5 ps of sign-off: on 1.1
++34.8 ps of setup at SS and +7.8 ps of hold at FF, where sign-off reads
++35.3 ps and +8.1 ps, and on 2.1 +19.6 ps and +6.7 ps, where sign-off reads
++19.5 ps and +6.7 ps (run 43). That difference was not traced further. Chip
+timing on the views therefore sees the block's paths as sign-off timed them,
+within that half picosecond either way. The minimum period of ``clk`` at SS is
+965.2 ps in 1.1's Liberty and 780.4 ps in 2.1's.
 
 Every release's Liberty (1.0, 1.1, 2.0 and 2.1) has arcs on the scan ports as
 well, written from the same signed-off layouts. The functional constraints

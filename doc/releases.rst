@@ -19,6 +19,61 @@ activity in the MAC lanes, and the scoring lanes' weights change less often
 than fully random weights would. Figures that rest on the SRAMs' typical-only
 views are estimates. The runs are described in the run records.
 
+Hand-off views and the IR-drop share (run 43)
+---------------------------------------------
+
+These changes leave every RTL file, constraint, netlist and layout as it was:
+the GDS, abstracts, netlists, outlines and synthesized netlists of all six
+block levels have run 41's digests (``runs/43_view_digests.txt``). They change
+the hand-off views, the limits that judge the IR drop, CI and one own check's
+claim. Run 43 is one ``make signoff`` on a fresh clone, in the run record
+Hand-off views on the sign-off's parasitics and the 1.5% IR share.
+
+- Every level's hand-off SPEF is now the parasitics that sign-off extracted
+  from the signed-off layout and timed, and every Liberty arc is written from
+  them, each corner in a session of its own; no value is edited after the
+  model writer. Before, the views carried the layout program's own
+  extraction, which read register paths about 25 ps slower at SS, and 2.1's
+  minimum period was set by hand from the sign-off's parasitics, so that one
+  release's SPEF and Liberty came from two extractions. 2.1's ``clk`` now has
+  a minimum period of 780.4 ps at SS, as written by the model writer.
+- The locked limits of 1.0 and its ECOs, of the 1.25 GHz grade (2.0, the spare
+  base, 2.1) and of 1.2 judge the static drop at 1.5% per rail, the block's
+  share of the 3% limit, instead of 3%. Every level meets it: 0.71% for 1.0,
+  1.1 and 1.2, 0.92% for 2.0, 0.89% for the spare base and 2.1, worst rail.
+- CI runs the early sign-off on 1.1 and 2.1's synthesized netlists, on the
+  spare base's placed DEF, and on both row levels, with the slices as black
+  boxes in a row netlist written for it. The slices need no views for it, and
+  each gives SIGNOFF PARTIAL with no failure.
+- The port registers' clock spread is the sign-off command's figure against
+  its limit of 5% of the period in every mode and corner (9.5 ps against
+  50 ps for 1.1, 11.1 ps against 40 ps for 2.1, run 43). The own port-clock
+  check no longer claims to judge it: it reports the spread and judges only
+  the clock tree and the port registers' arrivals.
+- 1.1's sign-off configuration gives every tool four times its time-out. In
+  run 43 its equivalence proof left 130 registers of the scoring lanes'
+  products undecided at the default time-out, side by side with the other
+  levels and again alone; with the longer time-out it proves them (1,802 s).
+
+Open after run 43:
+
+- 1.2's power goal and both row levels' 'tool:' rows, tried again in run 43
+  with the same result, stay in ``signoff/pending``.
+- The row at 1.1 has no whole verdict from run 43: its sign-off in the run
+  failed its power and IR checks for want of 1.1's report, which 1.1's second
+  sign-off had emptied, and the run again with the report in place passed
+  both but was stopped in its DRC.
+- The row was laid out anew from 2.1's new views, so its figures moved (at
+  2.1 setup +19.3 ps, hold +6.3 ps; run 43's record gives all). The row's
+  figures in these notes and the integration notes still name run 38, and
+  run 43's row own checks were not waited for.
+- CI's whole time with the new early runs has not been measured; the three
+  early runs of the base and grade branches ran on this tree, one by one,
+  but not yet inside a whole CI run.
+- The cause of the 25 ps between the views' former extraction and the
+  sign-off's was not found; the views no longer use it.
+- Every earlier open item stands as listed under the releases below.
+
 Release 1.2.1
 -------------
 
@@ -620,17 +675,22 @@ macros' pins with its failing case, and an early sign-off of its synthesized
 netlist (``make power-ci-early``). For release 1.2.1 it adds the four-state
 run's failing case with unknown write data, the readout-like bench with its
 failing case, the review testbench with its mutants, and the mutant proofs and
-testbenches with their failing cases.
+testbenches with their failing cases. It also runs the early sign-off on every
+level that a slot takes and on both rows: on the synthesized netlists of 1.1
+and 2.1 (``make eco-ci-early``, ``make mask-ci-early``), on the spare base's
+placed DEF (``make spares-ci-early``), and on a row netlist whose slices are
+black boxes from their RTL's ports, at both row levels (``make row-ci-early``).
 
-CI's steps run in four branches side by side, at ``CI_BRANCH_THREADS`` (5)
-threads each, with their logs in ``build/ci_logs/`` and each step's verdict and
+CI's steps run in four branches side by side, at ``CI_BRANCH_THREADS`` (4)
+threads each and the row's at 8, with their logs in ``build/ci_logs/`` and each step's verdict and
 time: 1.0 and 1.1; the grade, the spare base and 2.1; the row; the proofs and
 1.2.
 
 Routing, the ECOs, sign-off, own checks, twelve slots and views of the grade,
 the spare base and 2.1 do not fit in CI's time and run from ``make signoff``.
-The row's flow, its early run, its sign-offs and its own checks need the
-slices' routed views, so they run from ``make signoff`` after the block levels.
+The row's flow, its sign-offs and its own checks need the slices' routed views,
+so they run from ``make signoff`` after the block levels, with an early run on
+the placed row.
 1.2's layout, sign-off, own checks and views also run from ``make signoff``.
 
 ``make signoff`` runs the levels that share nothing side by side, each branch

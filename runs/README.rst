@@ -442,6 +442,16 @@ command's, on extracted parasitics. Area is the standard-cell area.
      -
      -
      - ``42_release_1_2_1.rst``
+   * - 43
+     - ``f7189e5``; 1.1 and the row at 1.1 again at ``17cc3fb``
+     - clean ``make signoff`` with the views on the sign-off's parasitics and the IR drop at 1.5%: 1.0, 2.0, spare base, 2.1 PASS, 1.2 OPEN, 1.1 FAIL (equivalence undecided at the default time-out), then 1.1 PASS with four times the time-out; row at 2.1 OPEN on the 'tool:' rows, row at 1.1 FAIL for want of 1.1's report, its power and IR passing when run again (stopped in its DRC)
+     - +35.3
+     - 0
+     - +8.1
+     -
+     - 0
+     -
+     - ``43_views_ir_share.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
@@ -460,7 +470,7 @@ same figures as run 13), ``discriminator_1_1`` (1.1, run 21),
 spare base) and ``discriminator_2_1`` (2.1), both from run 33, and
 ``feedline_row`` and ``feedline_row_1250mhz`` (the row, run 38), and
 ``discriminator_1_2`` (1.2, run 41). Release 1.2.1 made no ``--record`` run,
-so the file is unchanged by it. Each
+and run 43's ``--record`` runs wrote every block level's rows unchanged and the row's anew, since its layout is made from 2.1's views (``feedline_row`` without ``power_mw``, whose check failed). Each
 configuration's record check reads its own rows. ``discriminator_placed.png``
 and ``discriminator_routed.png`` show the 1.0 layout as placed and after the
 timing ECO (run 13). ``discriminator_1_1_placed.png`` marks the cells of the

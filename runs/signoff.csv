@@ -125,38 +125,37 @@ feedline_row,bench_mac_lanes,8
 feedline_row,bench_stride_cycles,32
 feedline_row,bench_workload_end_ns,160922
 feedline_row,bench_workload_start_ns,159740
-feedline_row,cell_area_um2,176.272
+feedline_row,cell_area_um2,204.834
 feedline_row,core_area_um2,17621.7
 feedline_row,die_area_um2,421130
 feedline_row,excepted_endpoints,48
 feedline_row,exceptions,10
-feedline_row,hold_slack_ns,0.004929
+feedline_row,hold_slack_ns,0.004709
 feedline_row,latency_beyond_stride,48
 feedline_row,max_delays_ns,11
 feedline_row,period_ns,1
-feedline_row,power_mw,623.167
-feedline_row,setup_slack_ns,0.132623
+feedline_row,setup_slack_ns,0.132936
 feedline_row,stride_lane_cycles,256
 feedline_row,synth_cells,0
 feedline_row,timed_endpoints,8696
-feedline_row,wire_length_um,68681.5
+feedline_row,wire_length_um,68502.1
 feedline_row_1250mhz,bench_decision_latency_cycles,80
 feedline_row_1250mhz,bench_mac_lanes,8
 feedline_row_1250mhz,bench_stride_cycles,32
 feedline_row_1250mhz,bench_workload_end_ns,160922
 feedline_row_1250mhz,bench_workload_start_ns,159740
-feedline_row_1250mhz,cell_area_um2,176.272
+feedline_row_1250mhz,cell_area_um2,204.834
 feedline_row_1250mhz,core_area_um2,17621.7
 feedline_row_1250mhz,die_area_um2,421130
 feedline_row_1250mhz,excepted_endpoints,48
 feedline_row_1250mhz,exceptions,10
-feedline_row_1250mhz,hold_slack_ns,0.002964
+feedline_row_1250mhz,hold_slack_ns,0.006261
 feedline_row_1250mhz,latency_beyond_stride,48
 feedline_row_1250mhz,max_delays_ns,10.8
 feedline_row_1250mhz,period_ns,0.8
-feedline_row_1250mhz,power_mw,792.062
-feedline_row_1250mhz,setup_slack_ns,0.022996
+feedline_row_1250mhz,power_mw,792.044
+feedline_row_1250mhz,setup_slack_ns,0.019303
 feedline_row_1250mhz,stride_lane_cycles,256
 feedline_row_1250mhz,synth_cells,0
 feedline_row_1250mhz,timed_endpoints,8696
-feedline_row_1250mhz,wire_length_um,68681.5
+feedline_row_1250mhz,wire_length_um,68502.1
