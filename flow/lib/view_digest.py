@@ -37,6 +37,11 @@ def liberty_bytes(path):
     return ("\n".join(blocks) + "\n" + text).encode()
 
 
+# Blank the parasitics' date line, which the extractor sets to the time of the run
+def spef_bytes(path):
+    return re.sub(rb"^\*DATE .*$", b"*DATE", path.read_bytes(), count=1, flags=re.M)
+
+
 # Sort the constraint lines, which the writer gives in no fixed order
 def sdc_bytes(path):
     return "\n".join(sorted(path.read_text().splitlines())).encode()
@@ -47,6 +52,8 @@ def digest(path):
         data, how = gds_bytes(path), "dates zeroed"
     elif path.suffix == ".lib":
         data, how = liberty_bytes(path), "templates by content"
+    elif path.suffix == ".spef":
+        data, how = spef_bytes(path), "date blanked"
     elif path.suffix == ".sdc":
         data, how = sdc_bytes(path), "lines sorted"
     else:
