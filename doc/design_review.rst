@@ -542,6 +542,7 @@ stated outcome, and low when it breaks a rule in a corner case.
      - CI runs 1.2's function checks, its planted assertion error and an
        ``--early`` run on its synthesized netlist. Its flow through placement
        runs in ``make signoff``. CI's steps run in four branches side by
-       side, each step timed; CI took 30 minutes in run 42, still above the
-       aim.
+       side, each step timed; CI took 30 minutes alone in run 42, and 29
+       minutes in run 44 with four early runs added, beside the row's own
+       checks, still above the aim.
      - ``.ci/run`` on a fresh clone, timed

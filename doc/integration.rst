@@ -289,7 +289,7 @@ block keeps its static drop, from its M9 pins to its cells, within half of the
 3% limit, 1.5% (10.5 mV) on each rail, and leaves the other half to your grid up
 to those pins. Sign-off feeds the block at every one of its M9 pins and judges
 its drop against 1.5%: 1.1 reads 0.71% on ``VDD`` and 0.63% on ``VSS``, and 2.1
-0.89% and 0.79%, at the workload (run 43 in the run records).
+0.89% and 0.79%, at the workload (run 44 in the run records).
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +444,7 @@ after the model writer. The sessions leave out the ports' driving cells, so
 that the models do not count them, and read within 0.5 ps of sign-off: on 1.1
 +34.8 ps of setup at SS and +7.8 ps of hold at FF, where sign-off reads
 +35.3 ps and +8.1 ps, and on 2.1 +19.6 ps and +6.7 ps, where sign-off reads
-+19.5 ps and +6.7 ps (run 43). That difference was not traced further. Chip
++19.6 ps and +6.7 ps (run 44). That difference was not traced further. Chip
 timing on the views therefore sees the block's paths as sign-off timed them,
 within that half picosecond either way. The minimum period of ``clk`` at SS is
 965.2 ps in 1.1's Liberty and 780.4 ps in 2.1's.
@@ -672,8 +672,8 @@ demodulators' power, which the specification does not give.
 Every port except the stream ports is on M5 on the south edge. The clock
 ports and the scan controls sit together in the middle of the edge. Each clock
 enters the row at its one port and reaches the twelve slices through the
-row's balanced tree, about 532 ps (``clk``) and 504 ps (``ring_clk``) at
-SS. The decision ports of slice k lie under the channel west of slice k, and
+row's balanced tree, about 496 ps (``clk``) and 504 ps (``ring_clk``) at
+SS as the tree builder gives them (run 44). The decision ports of slice k lie under the channel west of slice k, and
 each slice's resets lie under its reset pins. The ring and scan ends are
 under slice 0's inputs and slice 11's outputs, and the ring and the eight scan
 chains run through all 12 slices inside the row. The stream ports lie on the
@@ -688,8 +688,8 @@ Slice k's ports are at the same offsets of each packed bus: bits 256k to
 72k + 71 of ``dec_data``, and bit k of the one-bit signals. Each budget counts
 from the mean arrival of the clock at the slice's port registers, as for the
 slice alone, which is the row's arrival at slice k's clock pin plus the
-slice's own insertion (about 716 ps after the ``clk`` port at SS with 2.1's
-slices). Balance the demodulators' and the decoder's clocks to that instant.
+slice's own insertion (about 680 ps after the ``clk`` port at SS with 2.1's
+slices, run 44). Balance the demodulators' and the decoder's clocks to that instant.
 The row's constraints assume a ``BUFx2_ASAP7_75t_R`` driving every input, 4 fF
 on every output and 10 fF on ``dec_*``.
 
@@ -835,7 +835,7 @@ read of an SRAM row.
 Not run
 -------
 
-Apart from the feedline row, which reads the views of 1.1 and 2.1 (run 36), no
+Apart from the feedline row, which reads the views of 1.1 and 2.1 (run 44), no
 chip-level flow has read these views. Scan is checked by a shift simulation
 through all eight chains of the routed netlist, and at the row through the
 eight chains of all 12 slices. No capture patterns have been generated or

@@ -884,9 +884,10 @@ Clock trees
 ``clk`` and ``ring_clk`` each have a tree from the port to the twelve slices'
 clock pins. The root buffer stands at the middle of the south edge, and the
 end pins lie about 1,060 and 1,080 um to its west and east. The trees run on
-M5 to M7 through the margin. At SS the latency is about 532 ps for ``clk`` and
-504 ps for ``ring_clk``, and the tree builder balances the twelve pins to
-less than 1 ps of skew. Each slice has a tree inside, so the row's trees
+M5 to M7 through the margin. At SS the tree builder gives a latency of about
+496 ps for ``clk`` and 504 ps for ``ring_clk`` and balances the twelve pins to
+less than 1 ps of skew (run 44); on the extracted row the neighbouring pins
+differ by up to 17 ps. Each slice has a tree inside, so the row's trees
 only set the skew across each hop. ``make row-check-clock-skew`` reports it
 between neighbours.
 
@@ -1001,10 +1002,11 @@ sign-off command's mean arrival at its registers. It is committed in
      - 44.5
 
 At SS with 2.1's slices a stream input therefore counts from about
-532 + 184 = 716 ps after the ``clk`` edge at the port. Counted from the source
-clock instead, as the command's helper would (it finds no registers at the
-row), the stream's setup would look kinder by those 716 ps, its hold would
-fail, and the decisions at 0.8 ns would miss by about 118 ps.
+496 + 184 = 680 ps after the ``clk`` edge at the port (run 44). Counted from
+the source clock instead, as the command's helper would (it finds no registers
+at the row), the stream's setup would look kinder by those 680 ps, its hold
+would fail, and the decisions at 0.8 ns would miss, by about 118 ps on release
+2.2's row, whose tree was 36 ps longer.
 
 A reference pin (``-reference_pin`` on the slice's clock pin) was not used.
 With it the timer derates the reference path early and the capture path late,

@@ -19,15 +19,23 @@ activity in the MAC lanes, and the scoring lanes' weights change less often
 than fully random weights would. Figures that rest on the SRAMs' typical-only
 views are estimates. The runs are described in the run records.
 
-Hand-off views and the IR-drop share (run 43)
----------------------------------------------
+Hand-off views and the IR-drop share (runs 43 and 44)
+-----------------------------------------------------
 
-These changes leave every RTL file, constraint, netlist and layout as it was:
-the GDS, abstracts, netlists, outlines and synthesized netlists of all six
-block levels have run 41's digests (``runs/43_view_digests.txt``). They change
-the hand-off views, the limits that judge the IR drop, CI and one own check's
-claim. Run 43 is one ``make signoff`` on a fresh clone, in the run record
-Hand-off views on the sign-off's parasitics and the 1.5% IR share.
+These changes leave every RTL file, constraint and layout script as it was.
+They change the hand-off views, the limits that judge the IR drop, CI and one
+own check's claim. Run 44 signs them off: one clean ``make signoff`` on a
+fresh clone of ``9af5d20``, whose build and checks are those of the final
+tree, in the run
+record Sign-off of the final tree. It gave SIGNOFF PASS for 1.0, 1.1, 2.0, the
+spare base and 2.1, SIGNOFF OPEN for 1.2 on its power goal alone, and SIGNOFF
+OPEN for both row levels on the 'tool:' rows of the stream ports alone. The
+own checks of every level and of the row passed, with their failing cases.
+1.0, 1.1, 2.0 and 1.2 have run 41's layouts and netlists to the byte. The
+spare base's detailed route came out 2 um of wire different from run 43's with
+the same inputs and thread count, so the spare base and 2.1 differ from run
+41's in their GDS and parasitics, with the same netlists, timing within
+0.05 ps and power within 0.01 mW (``runs/44_view_digests.txt``).
 
 - Every level's hand-off SPEF is now the parasitics that sign-off extracted
   from the signed-off layout and timed, and every Liberty arc is written from
@@ -40,38 +48,134 @@ Hand-off views on the sign-off's parasitics and the 1.5% IR share.
 - The locked limits of 1.0 and its ECOs, of the 1.25 GHz grade (2.0, the spare
   base, 2.1) and of 1.2 judge the static drop at 1.5% per rail, the block's
   share of the 3% limit, instead of 3%. Every level meets it: 0.71% for 1.0,
-  1.1 and 1.2, 0.92% for 2.0, 0.89% for the spare base and 2.1, worst rail.
+  1.1 and 1.2, 0.92% for 2.0, 0.89% for the spare base and 2.1, worst rail
+  (run 44).
 - CI runs the early sign-off on 1.1 and 2.1's synthesized netlists, on the
   spare base's placed DEF, and on both row levels, with the slices as black
   boxes in a row netlist written for it. The slices need no views for it, and
   each gives SIGNOFF PARTIAL with no failure.
 - The port registers' clock spread is the sign-off command's figure against
   its limit of 5% of the period in every mode and corner (9.5 ps against
-  50 ps for 1.1, 11.1 ps against 40 ps for 2.1, run 43). The own port-clock
+  50 ps for 1.1, 11.1 ps against 40 ps for 2.1, run 44). The own port-clock
   check no longer claims to judge it: it reports the spread and judges only
   the clock tree and the port registers' arrivals.
 - 1.1's sign-off configuration gives every tool four times its time-out. In
   run 43 its equivalence proof left 130 registers of the scoring lanes'
   products undecided at the default time-out, side by side with the other
-  levels and again alone; with the longer time-out it proves them (1,802 s).
+  levels and again alone; with the longer time-out it proves them (1,774 s in
+  run 44).
 
-Open after run 43:
+Targets and results of the row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- 1.2's power goal and both row levels' 'tool:' rows, tried again in run 43
+Both levels share one layout, laid out from 1.1's and 2.1's current views
+(run 44). Figures come from the sign-off command unless the last column names
+an own check. Setup is at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 18 6
+
+   * - Figure
+     - Limit
+     - ``feedline_row`` (1.1, 1.0 ns)
+     - ``feedline_row_1250mhz`` (2.1, 0.8 ns)
+     - Run
+   * - Bounding box of the comb outline (um2)
+     - 450,000
+     - 421,130
+     - 421,130
+     - 44
+   * - Outline (um), slice pitch, channels
+     - as planned
+     - 2,331.45 x 180.63, 194.4, 22.95 (slice 0: 21.6)
+     - same
+     - 44
+   * - Worst setup, functional and shift (ps)
+     - 0
+     - +140.6 and +4,455.3
+     - +13.7 and +4,423.4
+     - 44
+   * - Worst hold, functional and shift (ps)
+     - 0
+     - +4.3 and +4.3
+     - +6.3 and +6.3
+     - 44
+   * - Worst hold of a hop between slices at FF, flat timing (ps)
+     - 0
+     - +53.6 (scan hop 5 to 6)
+     - +43.2 (scan hop 5 to 6)
+     - 44, own
+   * - Static drop per rail, row's share
+     - 0.75%
+     - 0.19% (1.34 mV)
+     - 0.24% (1.66 mV)
+     - 44
+   * - Row's placed cells, as sign-off counts them
+     - buffers only
+     - 1,487
+     - 1,487
+     - 44
+   * - Power of the row with its slices (mW, estimate)
+     - none
+     - 623.1
+     - 792.1
+     - 44
+   * - Stride, lanes, latency beyond a stride (worst slice)
+     - 256, 4 to 8, 56
+     - 256, 8, 48
+     - 256, 8, 48
+     - 44
+   * - Router and DRC violations
+     - 0
+     - 0, 0
+     - 0, 0
+     - 44
+   * - Gate simulation from random starts
+     - pass
+     - pass
+     - pass
+     - 44
+   * - Stream ports: parasitics, port buffers
+     - pass
+     - open, 'tool:' rows
+     - open, 'tool:' rows
+     - 44
+   * - Supply pins
+     - M9 straps only
+     - 192 on M9, no other
+     - same
+     - 44, own
+   * - Row's own checks
+     - pass
+     - 6 of 6
+     - same
+     - 44, own
+
+The row's power comes from the row bench's own workload, not the block's. Each
+of the 12 streams runs five windows of four strides at the full stride rate,
+with the integrals drawn between -32767 and 32767, -2048 and 2048, or -256 and
+256 in turn from window to window, so its data activity is below the block
+bench's.
+
+Open:
+
+- 1.2's power goal and both row levels' 'tool:' rows, tried again in run 44
   with the same result, stay in ``signoff/pending``.
-- The row at 1.1 has no whole verdict from run 43: its sign-off in the run
-  failed its power and IR checks for want of 1.1's report, which 1.1's second
-  sign-off had emptied, and the run again with the report in place passed
-  both but was stopped in its DRC.
-- The row was laid out anew from 2.1's new views, so its figures moved (at
-  2.1 setup +19.3 ps, hold +6.3 ps; run 43's record gives all). The row's
-  figures in these notes and the integration notes still name run 38, and
-  run 43's row own checks were not waited for.
-- CI's whole time with the new early runs has not been measured; the three
-  early runs of the base and grade branches ran on this tree, one by one,
-  but not yet inside a whole CI run.
+- CI's time misses the aim of 20 minutes of review row P4. On fresh clones of
+  ``9af5d20`` it passed 45 steps of 45 in 29 minutes (1,741 s) beside the
+  row's own checks at four threads, and in 44 minutes beside ``make
+  signoff``'s two ECO branches (run 44). It was not timed with the machine to
+  itself since the early runs were added; run 42's CI took 30 minutes alone.
+- The detailed router is not exactly repeatable here at a fixed thread count
+  (run 44); the cause was not traced.
 - The cause of the 25 ps between the views' former extraction and the
   sign-off's was not found; the views no longer use it.
+- The view sessions read less shift hold than sign-off on the scan inputs,
+  whose ports have no driving cell in them, and these paths become the scan
+  inputs' hold arcs: -6.8 ps at FF for 1.2 and -2.1 ps for the spare base and
+  2.1, where sign-off, with the ports' driving cells, reads +4.1 ps and
+  +6.7 ps (run 44).
 - Every earlier open item stands as listed under the releases below.
 
 Release 1.2.1
@@ -354,97 +458,9 @@ Open in 2.2.1: the two 'tool:' rows of the stream ports (four items) with
 case, which randomize the slices' registers only while the bench runs in four
 states. The open points of earlier releases are listed in their sections.
 
-Targets and results of the row
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Both levels share one layout (run 38). Figures come from the sign-off command
-unless the last column names an own check. Setup is at SS and hold at FF.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 18 18 18 6
-
-   * - Figure
-     - Limit
-     - ``feedline_row`` (1.1, 1.0 ns)
-     - ``feedline_row_1250mhz`` (2.1, 0.8 ns)
-     - Run
-   * - Bounding box of the comb outline (um2)
-     - 450,000
-     - 421,130
-     - 421,130
-     - 38
-   * - Outline (um), slice pitch, channels
-     - as planned
-     - 2,331.45 x 180.63, 194.4, 22.95 (slice 0: 21.6)
-     - same
-     - 38
-   * - Worst setup, functional and shift (ps)
-     - 0
-     - +132.6 and +4,448.7
-     - +23.0 and +4,414.6
-     - 38
-   * - Worst hold, functional and shift (ps)
-     - 0
-     - +4.9 and +4.9
-     - +3.0 and +3.0
-     - 38
-   * - Worst hold of a hop between slices at FF, flat timing (ps)
-     - 0
-     - +58.4 (ring hop 5 to 6)
-     - +36.0 (scan hop 5 to 6)
-     - 38, own
-   * - Static drop per rail, row's share
-     - 0.75%
-     - 0.14% (0.98 mV)
-     - 0.18% (1.23 mV)
-     - 38
-   * - Row's own cells (placed, no fill or taps)
-     - buffers only
-     - 1,494
-     - 1,494
-     - 38
-   * - Power of the row with its slices (mW, estimate)
-     - none
-     - 623.2
-     - 792.1
-     - 38
-   * - Stride, lanes, latency beyond a stride (worst slice)
-     - 256, 4 to 8, 56
-     - 256, 8, 48
-     - 256, 8, 48
-     - 38
-   * - Router and DRC violations
-     - 0
-     - 0, 0
-     - 0, 0
-     - 38
-   * - Gate simulation from random starts
-     - pass
-     - pass
-     - pass
-     - 38
-   * - Stream ports: parasitics, port buffers
-     - pass
-     - open, 'tool:' rows
-     - open, 'tool:' rows
-     - 38
-   * - Supply pins
-     - M9 straps only
-     - 192 on M9, no other
-     - same
-     - 38, own
-   * - Row's own checks
-     - pass
-     - 6 of 6
-     - same
-     - 38, own
-
-The row's power comes from the row bench's own workload, not the block's. Each
-of the 12 streams runs five windows of four strides at the full stride rate,
-with the integrals drawn between -32767 and 32767, -2048 and 2048, or -256 and
-256 in turn from window to window, so its data activity is below the block
-bench's.
+The row has since been laid out anew from the slices' current views, and its
+targets and results are given under Hand-off views and the IR-drop share. Run
+38's figures of the row as released in 2.2.1 are in its run record.
 
 Release 2.2
 -----------
@@ -697,8 +713,10 @@ the placed row.
 at ``SIGNOFF_BRANCH_THREADS`` (4) threads with its log in
 ``build/signoff_logs/``. The branches are 1.0 and then 1.1, the grade, the
 spare base and then 2.1, and 1.2. Every layout runs at ``LAYOUT_THREADS`` (8)
-whatever ``THREADS`` is, since a layout repeats exactly only at one thread
-count. The views checks against 1.0's abstract follow once all branches end,
+whatever ``THREADS`` is, since a layout can repeat only at one thread count.
+Even so, the detailed route is not always repeated exactly: in run 44 the
+spare base's came out 2 um of wire different from run 43's. The views checks
+against 1.0's abstract follow once all branches end,
 and then the row with its two sign-offs side by side. Each step below is also a
 target of its own.
 

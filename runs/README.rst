@@ -452,6 +452,16 @@ command's, on extracted parasitics. Area is the standard-cell area.
      - 0
      -
      - ``43_views_ir_share.rst``
+   * - 44
+     - ``9af5d20``
+     - clean ``make signoff`` of the final tree: 1.0, 1.1, 2.0, spare base, 2.1 PASS, 1.2 OPEN on its power goal, both row levels OPEN on the 'tool:' rows only, every level's and the row's own checks passed; the spare base's detailed route not repeated exactly; CI 45 of 45 beside it
+     - +35.3
+     - 0
+     - +8.1
+     -
+     - 0
+     -
+     - ``44_final_signoff.rst``
 
 The RTL is frozen at ``c64391c``. The first outline was frozen at ``1e05701``
 and replaced by the second, smaller one at ``edb0821``, which never grows. Later RTL
@@ -483,6 +493,6 @@ ECO's spare gates and routed nets on 2.1's layout (runs 30 and 31). The
 ECO's change list, ``discriminator_2_1_eco_changes.txt``, is written by the
 ECO script. ``feedline_row_routed.png`` shows the routed row whole, and
 ``feedline_row_channel.png`` slice 2's channel with its decision wires, port
-buffers and the hops in the margin beside it (run 38). ``discriminator_1_2_placed.png`` and
+buffers and the hops in the margin beside it (run 44). ``discriminator_1_2_placed.png`` and
 ``discriminator_1_2_routed.png`` show release 1.2's layout as placed and after
 its ECO (run 40).

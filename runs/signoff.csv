@@ -49,16 +49,16 @@ discriminator_1250mhz_spares,core_area_um2,29117.9
 discriminator_1250mhz_spares,die_area_um2,29487.7
 discriminator_1250mhz_spares,excepted_endpoints,716
 discriminator_1250mhz_spares,exceptions,13
-discriminator_1250mhz_spares,hold_slack_ns,0.006684
+discriminator_1250mhz_spares,hold_slack_ns,0.006682
 discriminator_1250mhz_spares,latency_beyond_stride,48
 discriminator_1250mhz_spares,max_delays_ns,10.8
 discriminator_1250mhz_spares,period_ns,0.8
-discriminator_1250mhz_spares,power_mw,65.917
-discriminator_1250mhz_spares,setup_slack_ns,0.020247
+discriminator_1250mhz_spares,power_mw,65.9214
+discriminator_1250mhz_spares,setup_slack_ns,0.02029
 discriminator_1250mhz_spares,stride_lane_cycles,256
 discriminator_1250mhz_spares,synth_cells,25488
 discriminator_1250mhz_spares,timed_endpoints,24302
-discriminator_1250mhz_spares,wire_length_um,327486
+discriminator_1250mhz_spares,wire_length_um,327484
 discriminator_1_1,bench_decision_latency_cycles,80
 discriminator_1_1,bench_mac_lanes,8
 discriminator_1_1,bench_stride_cycles,32
@@ -110,52 +110,53 @@ discriminator_2_1,core_area_um2,29117.9
 discriminator_2_1,die_area_um2,29487.7
 discriminator_2_1,excepted_endpoints,716
 discriminator_2_1,exceptions,13
-discriminator_2_1,hold_slack_ns,0.006692
+discriminator_2_1,hold_slack_ns,0.006691
 discriminator_2_1,latency_beyond_stride,48
 discriminator_2_1,max_delays_ns,10.8
 discriminator_2_1,period_ns,0.8
-discriminator_2_1,power_mw,65.9223
-discriminator_2_1,setup_slack_ns,0.019538
+discriminator_2_1,power_mw,65.9266
+discriminator_2_1,setup_slack_ns,0.019557
 discriminator_2_1,stride_lane_cycles,256
 discriminator_2_1,synth_cells,25567
 discriminator_2_1,timed_endpoints,24318
-discriminator_2_1,wire_length_um,329380
+discriminator_2_1,wire_length_um,329373
 feedline_row,bench_decision_latency_cycles,80
 feedline_row,bench_mac_lanes,8
 feedline_row,bench_stride_cycles,32
 feedline_row,bench_workload_end_ns,160922
 feedline_row,bench_workload_start_ns,159740
-feedline_row,cell_area_um2,204.834
+feedline_row,cell_area_um2,199.09
 feedline_row,core_area_um2,17621.7
 feedline_row,die_area_um2,421130
 feedline_row,excepted_endpoints,48
 feedline_row,exceptions,10
-feedline_row,hold_slack_ns,0.004709
+feedline_row,hold_slack_ns,0.004342
 feedline_row,latency_beyond_stride,48
 feedline_row,max_delays_ns,11
 feedline_row,period_ns,1
-feedline_row,setup_slack_ns,0.132936
+feedline_row,power_mw,623.147
+feedline_row,setup_slack_ns,0.140593
 feedline_row,stride_lane_cycles,256
 feedline_row,synth_cells,0
 feedline_row,timed_endpoints,8696
-feedline_row,wire_length_um,68502.1
+feedline_row,wire_length_um,68508.2
 feedline_row_1250mhz,bench_decision_latency_cycles,80
 feedline_row_1250mhz,bench_mac_lanes,8
 feedline_row_1250mhz,bench_stride_cycles,32
 feedline_row_1250mhz,bench_workload_end_ns,160922
 feedline_row_1250mhz,bench_workload_start_ns,159740
-feedline_row_1250mhz,cell_area_um2,204.834
+feedline_row_1250mhz,cell_area_um2,199.09
 feedline_row_1250mhz,core_area_um2,17621.7
 feedline_row_1250mhz,die_area_um2,421130
 feedline_row_1250mhz,excepted_endpoints,48
 feedline_row_1250mhz,exceptions,10
-feedline_row_1250mhz,hold_slack_ns,0.006261
+feedline_row_1250mhz,hold_slack_ns,0.006275
 feedline_row_1250mhz,latency_beyond_stride,48
 feedline_row_1250mhz,max_delays_ns,10.8
 feedline_row_1250mhz,period_ns,0.8
-feedline_row_1250mhz,power_mw,792.044
-feedline_row_1250mhz,setup_slack_ns,0.019303
+feedline_row_1250mhz,power_mw,792.095
+feedline_row_1250mhz,setup_slack_ns,0.013749
 feedline_row_1250mhz,stride_lane_cycles,256
 feedline_row_1250mhz,synth_cells,0
 feedline_row_1250mhz,timed_endpoints,8696
-feedline_row_1250mhz,wire_length_um,68502.1
+feedline_row_1250mhz,wire_length_um,68508.2
